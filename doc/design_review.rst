@@ -1,0 +1,97 @@
+Design review
+=============
+
+The plan was reviewed before design work, by reading concrete cases through it, and fixed.
+A second reading of the plan added cases 13 to 16.
+Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it.
+Bench runs are named by their plusargs (``test=workload``); flow checks by their make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With out_ready registered at the pin, a ready pattern of low, high, high sends one result twice, and high, low loses one.
+     - serious
+     - out_ready drives the unload enable of a two-entry output buffer directly; out_valid and out_data come from the head entry's flops.
+     - ``test=random``: random out_ready, each result checked to arrive exactly once and in order.
+   * - 2
+     - Latency is H + L, not 160 minus L. Holding the last beat until 32 cycles remain gave 158 cycles, and a pipeline 13 cycles longer broke 170 while still meeting throughput.
+     - serious
+     - The last beat is held until at most H = 8 cycles of the current block remain, and H + L is the binding budget.
+     - ``test=workload``: FIGURE latency_cycles (worst block) against 170.
+   * - 3
+     - SRAM contents after power-up or scan are arbitrary, and a one-bit frame tag cannot tell frame f from f+2, so a block can take random or old vectors and mask from the lines.
+     - serious
+     - 240 column-valid flags beside V, cleared by rst_n and when a block of a new frame starts, set at write-back; the row tag must equal the row above.
+     - ``test=edges`` (first frame, first row, a column skipped for a frame); gate-level simulation from random memory contents (sign-off gatesim).
+   * - 4
+     - With an all-ones mask every outside sum is zero, so background falls to candidate 0 by the index rule and the all-ones mask is passed to the block below.
+     - serious
+     - A one-sided mask never starts a pass and is replaced by the default mask, which is two-sided at reset.
+     - ``test=onesided``: a horizontal edge under a single-vector block above, checked against the model.
+   * - 5
+     - Windows and descriptors paired by arrival order: after rst_n alone in mid-traffic, or one 75-beat window, every later block gets another block's pixels.
+     - serious
+     - win_tag on every beat, framing by win_last, the older of a mismatched window and descriptor dropped, the last beat held until its own descriptor is queued.
+     - ``test=resets``, ``test=malformed``.
+   * - 6
+     - ECO B's stop path (compare, 64-bit reduction, CTRL gating, about 1 mm to a flop by the sequencer) adds 2.2 to 2.6 ns to the mask path, beyond the 2 ns kept.
+     - serious
+     - The pass counter sits in the pass bay; spare flops and gates sit beside the mask register; ECO B registers a mask-unchanged flag and ends the loop a cycle later.
+     - Mask path setup slack at slow in every placed and routed run (at least 2 ns); ECO B's own sign-off run.
+   * - 7
+     - The standing macros (784.48 um) need a 208-row core (786.24 um), so at 46% about 522,000 um2 of cells after scan, not 460,000.
+     - serious
+     - The size gate is stated on the core. Below it the trial uses a 208-row core, recorded as a departure.
+     - First synthesis area (plan, Size and outline); ``scripts/check_floorplan.py`` (macro orientation and fit).
+   * - 8
+     - The loader wrote the window banks during the preamble's current-block reads, on single-port banks.
+     - moderate
+     - The loader stalls while the engine reads the window banks (preamble and matching).
+     - ``test=workload`` with both streams always valid, against the model.
+   * - 9
+     - With 8 lanes passes 2 and 3 also fell to 8 errors a cycle, which misses the latency.
+     - moderate
+     - With 8 lanes each bay packs two half rows into one error word, so passes still read 16 errors a cycle.
+     - LANES choice and its L in the plan (Cycle budget); a bench build at the shipped LANES.
+   * - 10
+     - A 64-bit default mask written as two registers could be copied half new, and presetn during a capture reset the source under the sampler.
+     - moderate
+     - The crossing reads a pclk holding register that presetn does not reset, loaded at the start of a round; DEFMASK_HI commits the whole mask.
+     - ``test=defmask`` (mask written while blocks run), ``test=resets`` (presetn in mid-handshake).
+   * - 11
+     - SRAM input hold binds at the slow corner (A_DIN about 1.03 ns, A_ADDR 0.89 ns), more than one delay cell gives.
+     - moderate
+     - About 1,100 hold cells planned beside the pin edges.
+     - Hold slack at slow and fast in the first full sign-off run.
+   * - 12
+     - The clock cannot share leaves with the SRAMs (fanout limit 8), and a trunk fed from the west put the me_* and out_* registers 0.9 to 1.3 ns apart.
+     - moderate
+     - The clock runs to the pass bay and splits east and west with matched bay subtrees.
+     - The port-register skew script and sign-off's clocks check.
+   * - 13
+     - rst_n alone after 40 beats of window T: the remaining 36 beats arrive as a short window with T's tag, and descriptor T then matches it. The block either never starts or runs on misplaced beats.
+     - serious
+     - A beat with a new tag also starts a new window, and only a window of exactly 76 beats with one tag can start a block. The short window is discarded, and descriptor T is then dropped by the age rule against the next window.
+     - ``test=resets`` (rst_n in mid-window, then the cut window's remaining beats); ``test=malformed`` (tag change inside a window).
+   * - 14
+     - After rst_n alone the frame count restarts, so the age rule can discard every descriptor for about 1.7 s while a stale window blocks the stream.
+     - serious
+     - When window and descriptor frames differ by more than one, both are dropped and the next pair is compared.
+     - ``test=malformed`` (frame gap between window and descriptor).
+   * - 15
+     - ECO B's enable bit would cross to clk straight from the APB register, unlike the held configuration, and can go metastable while a round is in progress.
+     - serious
+     - ECO B takes a holding flop for the bit from the pclk spares, loaded with the holding register and not reset by presetn, and feeds the clk copy from it. The base reserves the bit and reads it as 0.
+     - ECO B's crossing check and its bench run (not built yet).
+   * - 16
+     - A default mask written as all ones is itself one-sided, so a block without a valid entry above selects candidate 0 as background whatever the picture.
+     - moderate
+     - An all-ones or all-zeros committed default mask is replaced by the reset value (0x0F0F0F0F0F0F0F0F) in the engine.
+     - ``test=onesided`` (default mask written as all ones).
