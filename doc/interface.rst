@@ -399,10 +399,12 @@ With test_mode high the synchronizers are bypassed and the ports act directly.
        win_ready, me_ready and out_valid are low while rst_n is asserted and until the first configuration copy after its release.
        The pclk registers keep their values, and the next round brings them to the clk domain.
        The window and mask line memories keep their contents, which the cleared flags hide.
+       The handshake's acknowledge flop and its request synchronizer are not reset by rst_n. They follow the pclk request within three clk cycles, so a reset never produces an acknowledge that the pclk side did not ask for.
    * - presetn alone
      - Resets the pclk registers to their reset values and the counter copies to 0, and stops the slave as above.
        The clk domain keeps running with its last copy until a round with the reset values arrives.
        The holding register is not reset, so a round in progress completes with stable data.
+       After release the pclk side waits three pclk cycles, and then for the acknowledge to be low, before it starts a round.
 
 Neither reset can hang the handshake: each side restarts from its reset state and the other side completes or restarts its round.
 
