@@ -155,6 +155,7 @@ The three streams use the usual valid/ready rule: a transfer happens on a rising
 A source may not withdraw or change a beat while its valid is high and ready is low.
 win_ready and me_ready are driven from flip-flops.
 out_valid and out_data are driven from flip-flops; out_ready is not registered and acts in the same cycle.
+While out_valid is low, out_data holds the last result taken, or zero after rst_n.
 
 Stream formats
 --------------
@@ -363,6 +364,7 @@ APB access
   apb_ready, apb_rdata and apb_slverr are driven from flip-flops, so the slave decodes in the setup phase and has no wait state.
 - While presetn is asserted and for its synchronizer's two pclk cycles after, apb_ready is low and no transfer completes.
   A transfer that starts then waits.
+- apb_rdata and apb_slverr are zero except in the cycle in which apb_ready is high, and apb_rdata is zero in that cycle for a write.
 - An access to an unmapped address completes with apb_slverr high; a read returns 0 and a write changes nothing.
 - A write to BLOCKS, WIN_DROPS or DESC_DROPS is ignored without error.
 - A write to DEFMASK_LO goes to a staging register. A write to DEFMASK_HI commits the staged low half and the written high half together.
