@@ -199,3 +199,64 @@ Designed in for the ECOs
   The bit crosses to clk from a holding flop taken from the pclk spares, loaded with the configuration holding register and not reset by presetn, never straight from the APB register.
   In the base the bit is reserved and reads 0.
 - Spares: about 200 gates and eight clk scan flops beside the mask register and the pass counter, and four pclk scan flops and a few gates by the register file, placed after global placement with inputs tied.
+
+Cycle budget
+------------
+
+The engine length L runs from the start of a block to its result, and the loader holds a window's last beat until at most H = 8 cycles of the current block remain.
+Latency is then at most H + L plus a cycle into the output buffer, and H + L must stay within 170 cycles.
+Throughput is one block per L cycles plus the start and hand-over cycles when both input streams keep up, and must stay within 160.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - LANES = 16
+     - LANES = 8
+   * - engine length L, three passes (engine simulation)
+     - 120
+     - 152
+   * - engine length L, one pass
+     - 46
+     - 78
+   * - cycles per block (bench, ``test=workload``)
+     - 122
+     - 154
+   * - worst latency in cycles (bench, ``test=workload``)
+     - 129
+     - 161
+
+The bench figures come from 66 blocks with both input streams always valid and out_ready high; the LANES = 8 figures from a build of the same bench with the parameter changed.
+With LANES = 16 the margins are 38 cycles of throughput and 41 of latency; with LANES = 8 they fall to 6 and 9.
+Matching (and with it the loader's stall) is 32 row-pair cycles longer with LANES = 8, while passes 2 and 3 read 16 errors a cycle at both values.
+
+Size and outline
+----------------
+
+The first synthesis (Yosys, slow-corner Liberty, clock gates and SRAMs in, before scan replacement) gave these counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - cells (with the 8 macros)
+     - flops
+     - standard-cell area (um2)
+   * - 16
+     - 22,985
+     - 6,852
+     - 531,219
+   * - 8
+     - 21,978
+     - 6,733
+     - 513,823
+
+Both are far from the 31,000 cells estimated in the statement of work, because the lanes are a small part of the design (flops are about 60% of its area).
+LANES = 16 comes nearest, so it ships, with the larger throughput and latency margins.
+The planned size is corrected to about 23,000 cells.
+Nothing was padded, and no function was cut.
+
+Scan replacement brings the standard-cell area to about 605,600 um2 (the floorplan stage's figure).
+With the macros (637,731 um2 in all) the core at 46% utilization needs 2.70 mm2.
+The 4:1 outline then gives a core about 3,311 um wide and 813 um (215 rows) tall, which holds the 208 rows (786.24 um) that the standing macros need, so no departure from the outline rule is required.
+The die adds a 10 um margin on each side (3,331 x 833 um).

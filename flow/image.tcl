@@ -1,0 +1,7 @@
+source flow/common.tcl
+
+read_db $build/9_placed.odb
+
+# The picture shows macros, cells and pins; the supply grid would cover them.
+save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Regions false} $build/layout.png
