@@ -69,7 +69,8 @@
       "+test=malformed",
       "+test=edges",
       "+test=onesided",
-      "+test=defmask"
+      "+test=defmask",
+      "+test=patterns"
     ]
   },
   "spec": "doc/interface.rst",

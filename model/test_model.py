@@ -1,5 +1,6 @@
 import filecmp
 import os
+import random
 import subprocess
 import sys
 import tempfile
@@ -11,6 +12,7 @@ from bbe_model import (ALL_ONES, RESET_DEFMASK, BbeModel, clamp_vector, decode_r
                        effective_default, lowest, majority, one_pass, pack_descriptor,
                        pack_result, pack_tag, run_block, unpack_descriptor, unpack_window,
                        window_beats)
+import gen_cases
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 LEFT_HALF = 0x0F0F0F0F0F0F0F0F
@@ -298,6 +300,30 @@ class AgeRule(unittest.TestCase):
         self.assertEqual(stream.counters(), (0, 0, 0))
         stream.descriptor(pack_tag(5, 1, 2))
         self.assertEqual(stream.counters(), (1, 0, 0))
+
+
+class Generator(unittest.TestCase):
+    def test_adder_tree_is_majority(self):
+        votes = [sum(1 << pattern for pattern in range(512) if pattern >> i & 1) for i in range(9)]
+        output = gen_cases.MajorityTree().output(votes)
+        for pattern in range(512):
+            self.assertEqual(output >> pattern & 1, int(bin(pattern).count("1") >= 5))
+
+    def test_vote_cells_follow_model(self):
+        rng = random.Random(3)
+        for _ in range(20):
+            assign = rng.getrandbits(64)
+            self.assertEqual(gen_cases.quick_majority(assign), majority(assign))
+
+    def test_single_pixel_walks(self):
+        walks = gen_cases.single_pixel_walks(35)
+        self.assertEqual(set().union(*walks), set(range(64)))
+        self.assertEqual(sorted(walk[-1] for walk in walks), list(gen_cases.CORNERS))
+        for walk in walks:
+            for start, target in zip(walk, walk[1:]):
+                chosen = gen_cases.single_pixel_set(start, target)
+                self.assertTrue(chosen >> start & 1)
+                self.assertEqual(majority(chosen), 1 << target)
 
 
 class Cases(unittest.TestCase):

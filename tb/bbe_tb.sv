@@ -252,7 +252,7 @@ module bbe_tb;
   // STREAMS
   int beat_next = 0;              // next beat to offer
   int beat_stop = 0;              // beats from here on are held back
-  int beat_rate = 100;            // percent of free cycles with a beat offered
+  int beat_rate = 100;            // percent of free cycles with a beat offered, or -1
   int descriptor_next = 0;
   int descriptor_stop = 0;
   int descriptor_rate = 100;
@@ -264,8 +264,21 @@ module bbe_tb;
   bit switched = 0;
   int switch_index = -1;
   bit work_pending = 0;           // watch for a stall
+  bit out_hold = 0;               // out_ready held low
+  int burst_left = 0;             // made-up beats still to send
+  int burst_sent = 0;
+  int burst_window = 1;           // beats in each made-up window
+  logic [23:0] burst_tag = '0;    // its tag, random for one-beat windows
+  bit burst_beat = 0;             // the beat offered is made up
+  int stale_left = 0;             // made-up descriptors still to send
+  logic [23:0] stale_tag = '0;
+  bit stale_offered = 0;
+  bit no_copy = 0;                // no configuration copy can reach clk
   int unsigned progress_edge = 0;
   int unsigned last_beat_edge [MAX_RESULTS];
+  int unsigned last_offer_edge [MAX_RESULTS];
+  int stall_first = 0;            // out_ready low from this result on
+  int stall_every = 0;            // and again every so many results
   int unsigned shown_edge [MAX_RESULTS];
   int unsigned taken_edge [MAX_RESULTS];
 
@@ -273,6 +286,7 @@ module bbe_tb;
   logic me_ready_seen = 1'b0;
   logic out_valid_seen = 1'b0;
   logic [111:0] out_data_seen = '0;
+  logic [111:0] last_taken = '0;  // out_data while out_valid is low
   bit clk_reset_seen = 1'b0;      // rst_n fell since the last sample
   bit clk_reset_done = 1'b0;      // rst_n has been released once
   int unsigned clk_release_edge = 0;
@@ -323,19 +337,29 @@ module bbe_tb;
     out_fire = out_valid_seen && out_ready;
 
     // transfers at the last edge
-    if (win_fire) begin
+    if (win_fire && burst_beat) begin
+      burst_left--;
+      burst_sent++;
+    end else if (win_fire) begin
       if (win_last && last_beats < MAX_RESULTS)
         last_beat_edge[last_beats] = edge_count;
       if (win_last)
         last_beats++;
+      if (win_last && beat_rate < 0) begin
+        pause_before = 8;
+        pair_left = 2;
+      end
       beat_next++;
       progress_edge = edge_count;
     end
-    if (me_fire) begin
+    if (me_fire && stale_offered) begin
+      stale_left--;
+    end else if (me_fire) begin
       descriptor_next++;
       progress_edge = edge_count;
     end
     if (out_fire) begin
+      last_taken = out_data_seen;
       check_result(out_data_seen);
       if (taken < MAX_RESULTS)
         taken_edge[taken] = edge_count;
@@ -360,6 +384,12 @@ module bbe_tb;
       if (out_valid === 1'b1 && $isunknown(out_data))
         fail("unknown bit in out_data while out_valid is high");
     end
+    if (clk_reset_done && out_valid === 1'b0 && out_data !== last_taken)
+      fail($sformatf("out_data is %028h while out_valid is low, expected the last result taken %028h",
+                     out_data, last_taken));
+    if (no_copy && (win_ready !== 1'b0 || me_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("stream port active before any configuration copy: win_ready %b me_ready %b out_valid %b",
+                     win_ready, me_ready, out_valid));
     if (out_valid && taken < MAX_RESULTS && shown_edge[taken] == 0)
       shown_edge[taken] = edge_count;
     if (work_pending && edge_count - progress_edge > 4000) begin
@@ -376,14 +406,23 @@ module bbe_tb;
 
     // new inputs
     if (traffic_random && edge_count % 512 == 0) begin
-      beat_rate = pick_rate();
+      beat_rate = random_below(6) == 0 ? -1 : pick_rate();
       descriptor_rate = pick_rate();
       out_rate = pick_rate();
     end
     if (!(win_valid && !win_fire)) begin
-      if (beat_next < beat_stop && random_below(100) < beat_rate) begin
+      burst_beat = 0;
+      if (beat_next < beat_stop && offer_beat()) begin
         win_valid = 1'b1;
         {win_last, win_tag, win_data} = beats[beat_next][152:0];
+        if (win_last && last_beats < MAX_RESULTS)
+          last_offer_edge[last_beats] = edge_count + 1;
+      end else if (burst_left > 0) begin
+        burst_beat = 1;
+        win_valid = 1'b1;
+        win_last = (burst_sent + 1) % burst_window == 0;
+        win_tag = burst_window == 1 ? 24'(random_word()) : burst_tag;
+        win_data = {random_word(), random_word(), random_word(), random_word()};
       end else begin
         win_valid = 1'b0;
         win_last = random_below(2) == 1;
@@ -392,16 +431,49 @@ module bbe_tb;
       end
     end
     if (!(me_valid && !me_fire)) begin
+      stale_offered = 0;
       if (descriptor_next < descriptor_stop && random_below(100) < descriptor_rate) begin
         me_valid = 1'b1;
         me_data = descriptors[descriptor_next][89:0];
+      end else if (stale_left > 0) begin
+        stale_offered = 1;
+        me_valid = 1'b1;
+        me_data = {66'({random_word(), random_word(), random_word()}), stale_tag};
       end else begin
         me_valid = 1'b0;
         me_data = 90'({random_word(), random_word(), random_word()});
       end
     end
-    out_ready = random_below(100) < out_rate;
+    out_ready = random_below(100) < out_rate && !out_hold;
   end
+
+  // With a beat rate of -1, every last beat of a window is followed by 8
+  // idle cycles, two beats and 40 idle cycles. The two beats then wait in
+  // the loader's two entries while the new block reads the window banks,
+  // and the pins carry idle values meanwhile.
+  int pause_before = 0;
+  int pair_left = 0;
+  int pause_after = 0;
+
+  function automatic bit offer_beat();
+    if (beat_rate >= 0)
+      return random_below(100) < beat_rate;
+    if (pause_before > 0) begin
+      pause_before--;
+      return 0;
+    end
+    if (pair_left > 0) begin
+      pair_left--;
+      if (pair_left == 0)
+        pause_after = 40;
+      return 1;
+    end
+    if (pause_after > 0) begin
+      pause_after--;
+      return 0;
+    end
+    return 1;
+  endfunction
 
   function automatic int pick_rate();
     case (random_below(5))
@@ -438,6 +510,11 @@ module bbe_tb;
   // Same scheme as the streams, on the falling pclk edge
   always @(negedge pclk) begin
     apb_request_t request;
+
+    if (preset_done && apb_ready === 1'b0 && (apb_rdata !== 32'h0 || apb_slverr !== 1'b0))
+      fail($sformatf("apb_rdata %08h and apb_slverr %b outside a completing access", apb_rdata, apb_slverr));
+    if (preset_done && apb_ready === 1'b1 && apb_write && apb_rdata !== 32'h0)
+      fail($sformatf("apb_rdata %08h in the last cycle of a write", apb_rdata));
 
     if (apb_ready_seen && !(apb_sel && apb_enable))
       fail("apb_ready high outside an access phase");
@@ -535,6 +612,7 @@ module bbe_tb;
     #(clk_period / 4.0);
     rst_n = 1'b0;
     clk_reset_seen = 1;
+    last_taken = '0;
   endtask
 
   task automatic clk_reset_release();
@@ -576,6 +654,7 @@ module bbe_tb;
     presetn = 1'b0;
     clk_reset_seen = 1;
     preset_seen = 1;
+    last_taken = '0;
     wait_clk(8);
     pclk_reset_release();
     clk_reset_release();
@@ -645,6 +724,26 @@ module bbe_tb;
     work_pending = 1;
     beat_stop = hold < 0 ? beat_count : hold;
     descriptor_stop = descriptor_count;
+    if (stall_every > 0)
+      fork
+        stall_output();
+      join_none
+  endtask
+
+  // out_ready low for 400 cycles, long enough to fill both output entries
+  // and hold a finished block in the engine
+  task automatic stall_output();
+    int next;
+    next = stall_first;
+    while (work_pending) begin
+      wait (taken >= next || !work_pending);
+      if (work_pending) begin
+        out_hold = 1;
+        wait_clk(400);
+        out_hold = 0;
+      end
+      next += stall_every;
+    end
   endtask
 
   task automatic release_beats();
@@ -705,6 +804,21 @@ module bbe_tb;
         worst = i;
       end
     $display("worst latency at block %0d", worst);
+
+    // A window's last beat is held until the block before it has at most
+    // 8 cycles left, counted to the first cycle of that block's out_valid,
+    // and a beat that was waiting is then taken before that cycle.
+    for (int i = 1; i < result_count; i++) begin
+      int ahead;
+      ahead = int'(shown_edge[i - 1] - last_beat_edge[i]);
+      if (ahead > 8)
+        fail($sformatf("the last beat of block %0d was taken %0d cycles before the result of block %0d",
+                       i, ahead, i - 1));
+      if (ahead < 1 && int'(shown_edge[i - 1] - last_offer_edge[i]) > 8)
+        fail($sformatf("the last beat of block %0d waited until %0d cycles after the result of block %0d",
+                       i, -ahead, i - 1));
+    end
+
     $display("FIGURE cycles_per_block %0.1f", cycles_per_block);
     $display("FIGURE latency_cycles %0d", latency);
     if (cycles_per_block > 160.0)
@@ -755,6 +869,8 @@ module bbe_tb;
     repeat (8)
       void'(random_below(2));
     traffic_random = 1;
+    stall_first = 2 + seed % 3;
+    stall_every = 3;
     read_case("random");
     apply_settings(1);
     start_streams();
@@ -793,6 +909,8 @@ module bbe_tb;
 
   // Windows are held back at first, and the queue must take two descriptors
   task automatic test_edges();
+    stall_first = 2;
+    stall_every = 4;
     read_case("edges");
     apply_settings(1);
     start_streams(0);
@@ -805,30 +923,59 @@ module bbe_tb;
   endtask
 
   task automatic test_onesided();
+    stall_first = 3;
+    stall_every = 5;
     for (int phase = 1; phase <= 4; phase++)
       run_set($sformatf("onesided.p%0d", phase), phase == 1);
   endtask
 
+  task automatic test_patterns();
+    stall_first = 4;
+    stall_every = 6;
+    for (int phase = 1; phase <= 3; phase++)
+      run_set($sformatf("patterns.p%0d", phase), phase == 1);
+  endtask
+
+  // Index of the beat with the n-th win_last of the set, counted from 0
+  function automatic int last_beat_index(input int n);
+    int found;
+    found = 0;
+    for (int i = 0; i < beat_count; i++)
+      if (beats[i][152]) begin
+        if (found == n)
+          return i;
+        found++;
+      end
+    fail($sformatf("the set has no window %0d", n));
+    return 0;
+  endfunction
+
   // The low half is written first and alone, several blocks before the
-  // high half commits, and no result may change before that commit.
+  // high half commits, and no result may change before that commit. The
+  // high half is written just after block 8 starts, so block 8 must keep
+  // the old mask and block 9 or 10 must be the first with the new one.
   task automatic test_defmask();
-    int committed;
+    int held;
     read_case("defmask");
     apply_settings(1);
     if (setting(11) == 0)
       fail("the defmask case has no second result file");
     alternate_mode = 1;
-    start_streams();
+    held = last_beat_index(8);
+    start_streams(held);
     wait_results(4);
     apb_write_check(DEFMASK_LO, settings[14][31:0]);
     apb_read_check(DEFMASK_LO, defmask_written[31:0]);
     wait_results(8);
-    committed = taken;
+    wait_clk(20);
+    release_beats();
+    wait (beat_next > held);
+    wait_clk(16);
     apb_write_check(DEFMASK_HI, settings[14][63:32]);
     defmask_written = settings[14][63:0];
     check_settings();
     finish_streams("defmask");
-    check_switch("defmask", committed, 3);
+    check_switch("defmask", 9, 1);
     check_counters();
     alternate_mode = 0;
   endtask
@@ -933,6 +1080,7 @@ module bbe_tb;
     apb_read_check(BLOCKS, 32'h0);
     apb_read_check(WIN_DROPS, 32'h0);
     apb_read_check(DESC_DROPS, 32'h0);
+    clear_in_burst();
 
     // clear while blocks run
     read_case("defmask");
@@ -953,6 +1101,7 @@ module bbe_tb;
       $display("BLOCKS reads %0d after a clear between results %0d and %0d of %0d", value, cleared, arrived, result_count);
     apb_read_check(WIN_DROPS, 32'h0);
     apb_read_check(DESC_DROPS, 32'h0);
+    drop_descriptors();
 
     // presetn with test_mode high, which makes the reset act directly, so
     // an access offered in the first cycle after it completes at once
@@ -983,6 +1132,73 @@ module bbe_tb;
     test_mode = 1'b0;
   endtask
 
+  // One-beat windows are each dropped, one a clk cycle, and a clear lands
+  // among them. The copy that carries the clear holds the count up to two
+  // cycles before the clear acts, so with the count after the burst it
+  // accounts for every drop but the one in the cycle before the clear. A
+  // drop lost in the clear's own cycle would leave two unaccounted.
+  task automatic clear_in_burst();
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] before_clear = '0;
+    bit fell;
+    int missing;
+    burst_sent = 0;
+    burst_left = 3000;
+    fork
+      begin
+        wait (burst_sent >= 300);
+        apb_write_check(CTRL, {28'd0, 1'b1, 1'b0, passes_written});
+      end
+    join_none
+    previous = 0;
+    fell = 0;
+    while (burst_left > 0) begin
+      apb_read(WIN_DROPS, value);
+      if (!fell && value < previous) begin
+        fell = 1;
+        before_clear = previous;
+      end
+      previous = value;
+    end
+    wait_ns(1000.0);
+    apb_read(WIN_DROPS, value);
+    missing = burst_sent - int'(before_clear) - int'(value);
+    if (!fell)
+      fail("WIN_DROPS never fell during the burst, so the clear was not seen");
+    else if (missing < 0 || missing > 1)
+      fail($sformatf("%0d one-beat windows, WIN_DROPS %0d just before the clear and %0d after it leave %0d drops unaccounted",
+                     burst_sent, before_clear, value, missing));
+    else
+      $display("clear in a burst: %0d drops, %0d before the clear, %0d after it", burst_sent, before_clear, value);
+    apb_read_check(BLOCKS, 32'h0);
+    apb_read_check(DESC_DROPS, 32'h0);
+  endtask
+
+  // A window waits behind 600 queued descriptors of an earlier block, which
+  // are dropped one by one, and then meets a descriptor two frames ahead,
+  // so both are dropped and no block starts.
+  task automatic drop_descriptors();
+    logic [31:0] blocks;
+    apb_read(BLOCKS, blocks);
+    stale_tag = {8'd0, 8'd4, 8'd7};
+    stale_left = 600;
+    wait_clk(20);
+    burst_sent = 0;
+    burst_window = 76;
+    burst_tag = {8'd0, 8'd5, 8'd7};
+    burst_left = 76;
+    wait (stale_left == 0);
+    stale_tag = {8'd0, 8'd5, 8'd9};
+    stale_left = 1;
+    wait (stale_left == 0 && burst_left == 0);
+    burst_window = 1;
+    wait_ns(1000.0);
+    apb_read_check(BLOCKS, blocks);
+    apb_read_check(WIN_DROPS, 32'd1);
+    apb_read_check(DESC_DROPS, 32'd601);
+  endtask
+
   // Phase 1 ends in the middle of a window and phase 2 in the middle of a
   // block, each cut by rst_n alone. Phase 3 runs through presetn alone.
   // After each reset an APB read and a stream transfer are offered in the
@@ -990,6 +1206,19 @@ module bbe_tb;
   task automatic test_resets();
     int unsigned cut_edge;
     int before_reset;
+
+    // rst_n released while presetn holds, so no configuration copy can
+    // reach the clk domain and the streams must stay closed
+    pclk_reset_assert();
+    clk_reset_assert();
+    wait_clk(6);
+    clk_reset_release();
+    wait_clk(4);
+    no_copy = 1;
+    wait_ns(1000.0);
+    no_copy = 0;
+    pclk_reset_release();
+    wait_ns(2000.0);
 
     // rst_n in mid-window
     read_case("resets.p1");
@@ -1091,10 +1320,15 @@ module bbe_tb;
       "random": test_random();
       "apb": test_apb();
       "resets": test_resets();
-      "malformed": run_set("malformed", 1);
+      "malformed": begin
+        stall_first = 1;
+        stall_every = 4;
+        run_set("malformed", 1);
+      end
       "edges": test_edges();
       "onesided": test_onesided();
       "defmask": test_defmask();
+      "patterns": test_patterns();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
