@@ -213,21 +213,18 @@ Throughput is one block per L cycles plus the start and hand-over cycles when bo
    * - figure
      - LANES = 16
      - LANES = 8
-   * - engine length L, three passes (engine simulation)
-     - 120
-     - 152
-   * - engine length L, one pass
-     - 46
-     - 78
-   * - cycles per block (bench, ``test=workload``)
+   * - engine length L, three passes
      - 122
      - 154
+   * - cycles per block (bench, ``test=workload``)
+     - 124
+     - 156
    * - worst latency in cycles (bench, ``test=workload``)
-     - 129
-     - 161
+     - 131
+     - 163
 
-The bench figures come from 66 blocks with both input streams always valid and out_ready high; the LANES = 8 figures from a build of the same bench with the parameter changed.
-With LANES = 16 the margins are 38 cycles of throughput and 41 of latency; with LANES = 8 they fall to 6 and 9.
+L was measured in an engine simulation as 120 and 152 cycles; the registered pass mask of the accumulator then added a cycle to passes 2 and 3 each. The bench figures come from 66 blocks with both input streams always valid and out_ready high; the LANES = 8 figures from a build of the same bench with the parameter changed.
+With LANES = 16 the margins are 36 cycles of throughput and 39 of latency; with LANES = 8 they fall to 4 and 7.
 Matching (and with it the loader's stall) is 32 row-pair cycles longer with LANES = 8, while passes 2 and 3 read 16 errors a cycle at both values.
 
 Size and outline

@@ -43,13 +43,21 @@ module bbe_accumulator (
 
   // PASS MASK
   // A one-sided mask never starts a pass and is replaced by the default mask.
-  // The row pair is picked first so that the late one-sided flag drives
-  // only 16 multiplexers.
+  // The pass mask is a registered copy of the mask register beside the stage 1
+  // adders, because the mask register also drives the result bay. It loads
+  // from the register's output, off the mask update path, so the engine issues
+  // each later pass a cycle late to meet it.
   logic        one_sided;
+  logic [63:0] pass_mask_q;
   logic [15:0] pair_mask;
 
   assign one_sided = (&mask) || !(|mask);
-  assign pair_mask = one_sided ? default_mask[16*word_pair +: 16] : mask[16*word_pair +: 16];
+
+  always_ff @(posedge clk) begin
+    pass_mask_q <= one_sided ? default_mask : mask;
+  end
+
+  assign pair_mask = pass_mask_q[16*word_pair +: 16];
 
   // STAGE 1: MASK AND PAIRS
   logic [8:0] inside_pair_q  [8];

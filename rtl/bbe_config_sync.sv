@@ -89,7 +89,8 @@ module bbe_config_sync (
 
   // COUNTERS
   // The clear acts in the cycle after its copy, and an event in that cycle
-  // counts after it.
+  // counts after it. The clear and the events select after the increment,
+  // so neither passes through a carry tree.
   logic copied;
   logic clear;
 
@@ -109,9 +110,23 @@ module bbe_config_sync (
       win_drops <= 32'd0;
       desc_drops <= 32'd0;
     end else begin
-      blocks <= (clear ? 32'd0 : blocks) + {31'd0, ev_block};
-      win_drops <= (clear ? 32'd0 : win_drops) + {31'd0, ev_win_drop};
-      desc_drops <= (clear ? 32'd0 : desc_drops) + {31'd0, ev_desc_drop};
+      if (clear) begin
+        blocks <= {31'd0, ev_block};
+      end else if (ev_block) begin
+        blocks <= blocks + 32'd1;
+      end
+
+      if (clear) begin
+        win_drops <= {31'd0, ev_win_drop};
+      end else if (ev_win_drop) begin
+        win_drops <= win_drops + 32'd1;
+      end
+
+      if (clear) begin
+        desc_drops <= {31'd0, ev_desc_drop};
+      end else if (ev_desc_drop) begin
+        desc_drops <= desc_drops + 32'd1;
+      end
     end
   end
 

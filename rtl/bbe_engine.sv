@@ -73,7 +73,10 @@ module bbe_engine #(
   end
 
   // SEQUENCER
+  // The next pass is issued a cycle after the pass counter asks for it, so
+  // that its first word meets the accumulator's registered pass mask.
   logic        next_pass;
+  logic        next_pass_q;
   logic        final_pass;
   logic        finish;
   logic        e_enable;
@@ -92,6 +95,14 @@ module bbe_engine #(
   logic [3:0]  word_select;
   logic        word_pass_last;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pass_q <= 1'b0;
+    end else begin
+      next_pass_q <= next_pass;
+    end
+  end
+
   bbe_engine_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
@@ -102,7 +113,7 @@ module bbe_engine #(
     .start_buffer   (start_buffer),
     .setup_valid    (setup_valid),
     .cand_vec       (cand_vec),
-    .next_pass      (next_pass),
+    .next_pass      (next_pass_q),
     .final_pass     (final_pass),
     .finish         (finish),
     .result_ready   (result_ready),

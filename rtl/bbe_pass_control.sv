@@ -21,8 +21,8 @@ module bbe_pass_control (
   logic       pass_end_q;
 
   // The next pass is decided when the last sums reach the selector, two
-  // cycles before the mask loads, so that its first reads overlap this
-  // pass's tail. Its first sums then meet the new mask.
+  // cycles before the mask loads. The engine issues its first read a cycle
+  // later, so that its first sums meet the registered copy of the new mask.
   assign final_pass = (pass_q == total_q);
   assign next_pass  = pass_end && !final_pass;
   assign finish     = assign_enable && final_pass;

@@ -103,14 +103,24 @@ module bbe_result (
   end
 
   // COLUMN-VALID FLAGS
+  // The frame compare is registered a cycle ahead of its use at start, to
+  // keep the wire from the queue head off the 240 flag clears. The queue head
+  // and frame_q hold in the cycle before a start, so the result is exact.
   logic [COLUMNS-1:0] column_valid_q;
   logic         have_frame_q;
   logic [7:0]   frame_q;
-  logic         frame_change;
+  logic         frame_change_q;
   logic         column_exists;
   logic [255:0] column_flags;
 
-  assign frame_change = ~have_frame_q | (head_data[7:0] != frame_q);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_change_q <= 1'b1;
+    end else begin
+      frame_change_q <= ~have_frame_q | (head_data[7:0] != frame_q);
+    end
+  end
+
   assign column_exists = column_q < 8'(COLUMNS);
   assign column_flags = {16'd0, column_valid_q};
 
@@ -124,7 +134,7 @@ module bbe_result (
         have_frame_q <= 1'b1;
         frame_q <= head_data[7:0];
       end
-      if (start_q & frame_change) begin
+      if (start_q & frame_change_q) begin
         column_valid_q <= '0;
       end else if (transfer & column_exists) begin
         column_valid_q[column_q] <= 1'b1;
@@ -159,7 +169,7 @@ module bbe_result (
   // where a new frame reads as cleared, and the column within it after.
   always_ff @(posedge clk) begin
     if (start_q) begin
-      flag_group_q <= frame_change ? 16'd0 : column_flags[16*head_data[23:20] +: 16];
+      flag_group_q <= frame_change_q ? 16'd0 : column_flags[16*head_data[23:20] +: 16];
     end
     if (stage1_q) begin
       flag_above_q <= flag_group_q[column_q[3:0]];

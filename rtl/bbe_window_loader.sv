@@ -12,7 +12,7 @@ module bbe_window_loader (
 
   input  logic         head_valid,    // descriptor queue head
   input  logic [23:0]  head_tag,
-  output logic         desc_drop,     // pops the queue head
+  output logic         desc_drop,     // pops the queue head, a cycle after the decision
 
   input  logic         window_phase,
   input  logic         near_done,
@@ -70,7 +70,7 @@ module bbe_window_loader (
   logic [23:0]  port_tag_q;
   logic [127:0] port_data_q;
   logic         skid_valid_q;
-  logic         skid_select_q;    // copy of skid_valid_q for the data select
+  logic         skid_select_q;    // copy of skid_valid_q for the tag and data paths
   logic         skid_last_q;
   logic [23:0]  skid_tag_q;
   logic [127:0] skid_data_q;
@@ -90,7 +90,7 @@ module bbe_window_loader (
 
   assign beat_valid = skid_valid_q | port_valid_q;
   assign beat_last = skid_valid_q ? skid_last_q : port_last_q;
-  assign beat_tag = skid_valid_q ? skid_tag_q : port_tag_q;
+  assign beat_tag = skid_select_q ? skid_tag_q : port_tag_q;
   assign beat_data = skid_select_q ? skid_data_q : port_data_q;
 
   // The port register reloads whenever win_ready is high, so a beat that is
@@ -100,12 +100,15 @@ module bbe_window_loader (
   assign port_valid_next = ready_q ? win_valid : port_valid_q & ~(take & ~skid_valid_q);
   assign skid_valid_next = skid_valid_q ? ~take : skid_load;
 
+  // skid_select_q resets high, unlike skid_valid_q, so that synthesis keeps
+  // the two flops apart and the 300 tag and data loads stay off the control
+  // paths. It is a don't-care until the port register first fills.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       port_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-      skid_select_q <= 1'b0;
+      skid_select_q <= 1'b1;
     end else begin
       ready_q <= cfg_valid & ~(port_valid_next & skid_valid_next) & ~hold_last;
       port_valid_q <= port_valid_next;
@@ -120,7 +123,7 @@ module bbe_window_loader (
       port_tag_q <= win_tag;
       port_data_q <= win_data;
     end
-    if (!skid_valid_q) begin
+    if (!skid_select_q) begin
       skid_last_q <= port_last_q;
       skid_tag_q <= port_tag_q;
       skid_data_q <= port_data_q;
@@ -166,15 +169,31 @@ module bbe_window_loader (
   assign in_range = ~continuing | (count_q < 7'(BEATS));
   assign good_last = beat_last & continuing & (count_q == 7'(BEATS - 1));
 
-  // The engine owns the banks while it reads them, and a write is issued one
-  // cycle after its decision, so the start in the next cycle blocks it too.
-  assign write_ok = ~window_phase & ~start & ~launch;
+  // The engine reads the banks from the cycle after start while window_phase
+  // is high, and a write is issued one cycle after its decision, so decisions
+  // stop in the start cycle. The start is a copy of the result unit's flop,
+  // kept here to take the wire from the result bay off the beat acceptance.
+  logic         start_copy_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_copy_q <= 1'b0;
+    end else begin
+      start_copy_q <= launch;
+    end
+  end
+
+  assign write_ok = ~window_phase & ~start_copy_q;
 
   // PAIRING
   // Tag relations are registered and used only when neither tag changed in
-  // the cycle they were computed.
+  // the cycle they were computed. A dropped descriptor leaves the queue a
+  // cycle after the decision, which keeps the framing logic off the queue's
+  // 90-bit loads, so the relation stays stale for one more cycle.
   logic [3:0]   relation_q;
   logic         fresh_q;
+  logic         drop_desc;
+  logic         desc_drop_q;
 
   always_ff @(posedge clk) begin
     relation_q <= relate(window_tag_q, head_tag);
@@ -232,7 +251,7 @@ module bbe_window_loader (
         pin_window_q <= ~port_last_q;
       end
       pin_count_q <= pin_count_next;
-      pin_fresh_q <= head_valid & ~desc_drop & ~start & ~arrived_q;
+      pin_fresh_q <= head_valid & ~drop_desc & ~desc_drop_q & ~start & ~arrived_q;
     end
   end
 
@@ -252,7 +271,9 @@ module bbe_window_loader (
   assign decide = beat_valid & good_last & fresh_q & head_valid & ~window_ready_q;
   assign pair = decide & relation_q[EQUAL] & near_done & write_ok;
   assign drop_window = decide & (relation_q[WINDOW_OLDER] | relation_q[GAP]);
-  assign desc_drop = decide & (relation_q[DESC_OLDER] | relation_q[GAP]);
+  assign drop_desc = decide & (relation_q[DESC_OLDER] | relation_q[GAP]);
+  assign desc_drop = desc_drop_q;
+  assign ev_desc_drop = desc_drop_q;
 
   // BEAT ACCEPTANCE
   always_comb begin
@@ -277,8 +298,8 @@ module bbe_window_loader (
       window_ready_q <= 1'b0;
       ready_buffer_q <= 1'b0;
       fresh_q <= 1'b0;
+      desc_drop_q <= 1'b0;
       ev_win_drop <= 1'b0;
-      ev_desc_drop <= 1'b0;
     end else begin
       if (tag_break) begin
         in_window_q <= 1'b0;
@@ -297,9 +318,9 @@ module bbe_window_loader (
         window_ready_q <= 1'b0;
       end
 
-      fresh_q <= head_valid & ~desc_drop & ~start & ~tag_load;
+      fresh_q <= head_valid & ~drop_desc & ~desc_drop_q & ~start & ~tag_load;
+      desc_drop_q <= drop_desc;
       ev_win_drop <= tag_break | drop_window | (take & beat_last & ~good_last);
-      ev_desc_drop <= desc_drop;
     end
   end
 
