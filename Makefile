@@ -12,9 +12,9 @@ SDC = constraints/bbe_func.sdc constraints/bbe_shift.sdc constraints/bbe_common.
 TCL = flow/common.tcl flow/settings.py
 PY = flow/settings.py
 
-.PHONY: flow synth import scan floorplan macros pins grid place stitch resize shift report image ci-flow
+.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts groute route final gds shift report image ci-flow
 
-flow: report image
+flow: report image gds
 
 # SYNTHESIS
 synth:
@@ -50,13 +50,51 @@ place: grid
 	$(STAGE) place --after grid --inputs flow/place.tcl $(TCL) $(SDC) --settings kit placement \
 	    --outputs $(BUILD)/7_global.odb -- $(OPENROAD) flow/place.tcl
 
-stitch: place
-	$(STAGE) stitch --after place --inputs flow/stitch.py $(PY) --settings scan \
+# Spare gates and scan flops join the bays before the chains are stitched, so that the flops are in them.
+spares: place
+	$(STAGE) spares --after place --inputs flow/spares.py $(PY) --settings spares scan \
+	    --outputs $(BUILD)/7_spares.odb -- $(ODB) flow/spares.py
+
+ties: spares
+	$(STAGE) ties --after spares --inputs flow/ties.py $(PY) --settings ties \
+	    --outputs $(BUILD)/7_ties.odb -- $(ODB) flow/ties.py
+
+stitch: ties
+	$(STAGE) stitch --after ties --inputs flow/stitch.py $(PY) --settings scan \
 	    --outputs $(BUILD)/8_stitch.odb -- $(ODB) flow/stitch.py
 
 resize: stitch
 	$(STAGE) resize --after stitch --inputs flow/resize.tcl $(TCL) $(SDC) --settings kit placement \
 	    --outputs $(BUILD)/9_placed.odb -- $(OPENROAD) flow/resize.tcl
+
+# CLOCK TREE
+# The tree and the routing stages take more threads than the rest.
+ROUTE_THREADS ?= 8
+
+cts: resize
+	THREADS=$(ROUTE_THREADS) $(STAGE) cts --after resize --inputs flow/cts.tcl $(TCL) $(SDC) --settings kit placement clock \
+	    --outputs $(BUILD)/10_cts.odb -- $(OPENROAD) flow/cts.tcl
+
+# ROUTING
+groute: cts
+	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after cts --inputs flow/groute.tcl $(TCL) $(SDC) --settings kit placement routing \
+	    --outputs $(BUILD)/11_groute.odb -- $(OPENROAD) flow/groute.tcl
+
+route: groute
+	THREADS=$(ROUTE_THREADS) $(STAGE) route --after groute --inputs flow/route.tcl $(TCL) --settings kit routing --timeout 10800 \
+	    --outputs $(BUILD)/12_route.odb -- $(OPENROAD) flow/route.tcl
+
+# FINAL VIEWS
+final: route
+	$(STAGE) final --after route --inputs flow/final.tcl $(TCL) $(SDC) --settings kit views timing \
+	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef -- $(OPENROAD) flow/final.tcl
+
+# The stream-out runs in a Python that has the klayout module.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: final
+	$(STAGE) gds --after final --inputs flow/gds.py $(PY) --settings kit views \
+	    --outputs $(BUILD)/6_final.gds -- $(KLAYOUT_PYTHON) flow/gds.py
 
 # REPORTS
 # Shift mode is only read and checked here; its timing waits for the clock tree.
@@ -74,6 +112,31 @@ image: resize
 	$(STAGE) image --after resize --inputs flow/image.tcl $(TCL) --outputs $(BUILD)/layout.png -- \
 	    env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/runtime) $(OPENROAD) flow/image.tcl
 
+# SIGN-OFF
+# The whole run, from a clean checkout to GDS, then the sign-off command and the project's own checks on
+# the final database. Each check runs even when another fails. Pass SIGNOFF_FLAGS=--record to renew
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT ?= build/signoff/bbe
+SIGNOFF_CORES ?= 8
+
+# The skew check reads sign-off's own extraction, under the names that it expects.
+SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
+
+signoff: flow
+	status=0; \
+	signoff run signoff/bbe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(ODB) scripts/check_floorplan.py $(BUILD)/6_final.odb || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.json || status=1; \
+	$(PYTHON) scripts/four_state.py $(BUILD)/6_final.v || status=1; \
+	mkdir -p $(BUILD)/spef; \
+	ln -sf $(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef $(BUILD)/spef/slow.spef; \
+	ln -sf $(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef $(BUILD)/spef/fast.spef; \
+	$(PYTHON) scripts/clock_skew.py $(BUILD)/6_final.odb --spef $(BUILD)/spef || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
 # CI
 # The flow through placement, sign-off's early checks on the placed database and the floorplan targets.
 # Both checks run, so that one failure does not hide the other.
@@ -83,10 +146,11 @@ ci-flow: report image
 	$(ODB) scripts/check_floorplan.py $(BUILD)/9_placed.odb || status=1; \
 	exit $$status
 
-# The model's own checks, sign-off's function group on the RTL and bench, then the flow through placement.
+# The model's own checks, sign-off's function group on the RTL and bench (coverage from RTL freeze on),
+# then the flow through placement.
 ci-function:
 	$(PYTHON) -m unittest discover -s model
-	signoff run signoff/bbe.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: ci-function ci-flow
 

@@ -257,3 +257,30 @@ Scan replacement brings the standard-cell area to about 605,600 um2 (the floorpl
 With the macros (637,731 um2 in all) the core at 46% utilization needs 2.70 mm2.
 The 4:1 outline then gives a core about 3,311 um wide and 813 um (215 rows) tall, which holds the 208 rows (786.24 um) that the standing macros need, so no departure from the outline rule is required.
 The die adds a 10 um margin on each side (3,331 x 833 um).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e04ba4b, after the placed-path fixes that run 003 called for.
+From here an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+CI runs line and branch coverage from the freeze on (99.7% of lines and 99.4% of branches at e04ba4b).
+
+The outline is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,361.68 x 840.42 um (4:1)
+   * - core
+     - 3,341.28 x 820.26 um at (10.08, 10.08), 217 rows
+   * - standard cells after scan replacement (frozen netlist)
+     - 629,140 um2
+   * - macros
+     - 637,731 um2
+   * - utilization at the start of placement
+     - 46.22%
+
+The die was sized from run 003's area (46.07% then), and the frozen netlist fills it to 46.22%.

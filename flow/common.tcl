@@ -78,9 +78,25 @@ proc read_constraints {mode} {
 }
 
 # PARASITICS
+# Resistance (kohm/um) and capacitance (pF/um) for estimates before extraction. The technology LEF gives
+# about 0.09 fF/um, half of what extraction finds on long routed nets, which hid a 2.3 ns setup miss on
+# the Metal5 crossings until the final timing.
 proc set_wire_layers {} {
-    set_wire_rc -signal -layer [setting placement signal_layer]
-    set_wire_rc -clock -layer [setting placement clock_layer]
+    dict for {layer values} [setting parasitics layers] {
+        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+    }
+    set_wire_rc -signal -resistance [lindex [setting parasitics signal] 0] -capacitance [lindex [setting parasitics signal] 1]
+    set_wire_rc -clock -resistance [lindex [setting parasitics clock] 0] -capacitance [lindex [setting parasitics clock] 1]
+}
+
+# TIMING
+# Worst slack of one delay type at one corner, over the paths that the arguments select.
+proc worst {delay corner args} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1 {*}$args] 0]
+    if {$path eq ""} {
+        return n/a
+    }
+    return [format %.3f [get_property $path slack]]
 }
 
 # SUPPLY
@@ -100,34 +116,15 @@ proc check_supply_pins {} {
 }
 
 # FENCES
-# Cells that repair or the clock tree add belong to no bay. Each joins the bay whose region holds it, or
-# the nearest one, before legalization, which would otherwise push it out of every region.
-proc join_fences {} {
+# The bay fences guide global placement only. Legalization inside exclusive regions moved cells up to
+# 700 um and stretched the wire length by 75% (DPL-0017 on a cell in a half-empty bay), so they are
+# removed before the first detailed placement and every later stage places freely.
+proc release_fences {} {
     set block [ord::get_db_block]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best ""
-        set distance inf
-        foreach region [$block getRegions] {
-            foreach boundary [$region getBoundaries] {
-                set dx [expr {max([$boundary xMin] - $x, 0, $x - [$boundary xMax])}]
-                set dy [expr {max([$boundary yMin] - $y, 0, $y - [$boundary yMax])}]
-                if {$dx + $dy < $distance} {
-                    set distance [expr {$dx + $dy}]
-                    set best $region
-                }
-            }
-        }
-        if {$best ne ""} {
-            [lindex [$best getGroups] 0] addInst $inst
-            incr joined
-        }
+    foreach group [$block getGroups] {
+        odb::dbGroup_destroy $group
     }
-    puts "join_fences: $joined cells joined a bay"
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+    }
 }

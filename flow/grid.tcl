@@ -29,13 +29,16 @@ add_pdn_connect -grid core -layers [list Metal1 $top_layer]
 add_pdn_connect -grid core -layers [list Metal5 $top_layer]
 
 # MACRO GRID
-# A standing SRAM carries its supplies on Metal4 bars across its width. Metal5 straps lie exactly on every
-# fourth VDD and VSS pair and meet the TopMetal1 straps, which leaves most of Metal5 over the macro to the
-# signals that cross it. The stripe offset counts to the centre of the first VDD bar.
+# A standing SRAM carries its supplies on Metal4 bars across its width. Narrow Metal5 straps lie on the
+# centres of every eighth VDD and VSS pair and meet the TopMetal1 straps. Metal5 is the only layer on
+# which signals cross a macro, and 650 to 900 nets cross each one against 1,867 tracks, so the straps
+# are kept few and narrow. The stripe offset counts to the centre of the first VDD bar.
 set bar_width [setting grid bar_width]
+set strap_width [setting grid macro_strap_width]
 define_pdn_grid -name sram -macro -cells [setting kit macros] -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width $bar_width -pitch [setting grid macro_strap_pitch] \
-    -spacing [setting grid bar_gap] -offset [expr {[setting grid bar_first] + $bar_width / 2}] -starts_with POWER
+add_pdn_stripe -grid sram -layer Metal5 -width $strap_width -pitch [setting grid macro_strap_pitch] \
+    -spacing [expr {$bar_width + [setting grid bar_gap] - $strap_width}] \
+    -offset [expr {[setting grid bar_first] + $bar_width / 2}] -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers [list Metal5 $top_layer]
 

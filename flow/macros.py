@@ -99,7 +99,8 @@ def walk(width):
     return edges, x
 
 
-free = core.dx() - (walk(dict.fromkeys(config["bays"], 0))[1] - core.xMin())
+# Each macro edge snaps east by up to one site, so one site per macro is held back from the bays.
+free = core.dx() - (walk(dict.fromkeys(config["bays"], 0))[1] - core.xMin()) - len(macros) * site_width
 total = sum(bay_area.values()) or 1.0
 minimum = to_dbu(layout["min_bay"])
 width = {bay: max(minimum, int(free * area / total)) for bay, area in bay_area.items()}

@@ -61,10 +61,6 @@ set winners [get_cells [setting timing winner_registers]*]
 set mask_pins [get_pins [setting timing mask_register]*/D]
 report_checks -path_delay max -corner slow -from $winners -to $mask_pins {*}$format > $reports/mask_path.txt
 
-proc worst {delay corner args} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1 {*}$args] 0]
-    return [format %.3f [get_property $path slack]]
-}
 
 # SUMMARY
 set area 0.0

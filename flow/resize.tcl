@@ -25,7 +25,7 @@ repair_design
 repair_timing -setup -repair_tns 100 -setup_margin [setting placement setup_margin]
 
 # LEGALIZE
-join_fences
+release_fences
 detailed_placement
 check_placement -verbose
 global_connect

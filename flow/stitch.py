@@ -11,7 +11,7 @@ import settings
 config = settings.load()["scan"]
 build = Path(os.environ["BUILD"])
 db = odb.dbDatabase.create()
-odb.read_db(db, str(build / "7_global.odb"))
+odb.read_db(db, str(build / "7_ties.odb"))
 block = db.getChip().getBlock()
 dbu = db.getTech().getDbUnitsPerMicron()
 

@@ -206,7 +206,7 @@ def clock_root(flop):
 
 
 def scan_loads(net, seen=0):
-    """Scan-data pins and scan output ports that a net reaches through buffers."""
+    """Scan-data pins and scan output ports that a net reaches through buffers and hold delay cells."""
     found = []
     if net is None or seen > 64:
         return found
@@ -217,7 +217,7 @@ def scan_loads(net, seen=0):
         inst = iterm.getInst()
         if iterm.getMTerm().getName() == "SCD":
             found.append(inst)
-        elif inst.getMaster().getName().startswith("sg13g2_buf"):
+        elif inst.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dlygate")):
             found += scan_loads(inst.findITerm("X").getNet(), seen + 1)
     return found
 

@@ -1,0 +1,94 @@
+source flow/common.tcl
+
+read_libraries {slow fast}
+read_db $build/12_route.odb
+set reports $build/reports
+
+# VIEWS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_power.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [setting views extraction_rules]
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+
+# TIMING
+set ::clock_tree_built 1
+read_constraints func
+set format {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
+report_checks -path_delay max -corner slow -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_setup_slow.txt
+report_checks -path_delay min -corner fast -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_hold_fast.txt
+report_checks -path_delay min -corner slow -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_hold_slow.txt
+
+set winners [get_cells [setting timing winner_registers]*]
+set mask_pins [get_pins [setting timing mask_register]*/D]
+report_checks -path_delay max -corner slow -from $winners -to $mask_pins {*}$format > $reports/final_mask_path.txt
+
+
+# SRAM INPUT HOLD
+set sram_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match *CLK [[$iterm getMTerm] getName]]} {
+                lappend sram_inputs [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+}
+set sram_pins [get_pins $sram_inputs]
+
+# CLOCK ARRIVAL
+# Latency at every register clock pin and SRAM clock pin, midway between early and late, at each corner.
+set latency [open $reports/clock_latency.tsv w]
+puts $latency "clock\tcorner\tpin\tlatency_ns"
+dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+        dict for {corner seconds} $corners {
+            puts $latency "$clock\t$corner\t[get_full_name $pin]\t[format %.4f [expr {$seconds * 1e9}]]"
+        }
+    }
+}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "direction == input"] {
+    if {![string match *CLK [get_name $pin]]} {
+        continue
+    }
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $arrival {
+        dict for {corner seconds} $corners {
+            puts $latency "$clock\t$corner\t[get_full_name $pin]\t[format %.4f [expr {$seconds * 1e9}]]"
+        }
+    }
+}
+close $latency
+
+# SUMMARY
+set area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} {
+        continue
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    incr cells
+}
+set summary [open $reports/final_summary.txt w]
+puts $summary "stage              routed"
+puts $summary "cells              $cells"
+puts $summary "cell_area_um2      [format %.0f $area]"
+puts $summary "setup_wns_slow     [worst max slow]"
+puts $summary "setup_tns_slow     [format %.3f [total_negative_slack -corner slow -max]]"
+puts $summary "hold_wns_fast      [worst min fast]"
+puts $summary "hold_wns_slow      [worst min slow]"
+puts $summary "sram_hold_fast     [worst min fast -to $sram_pins]"
+puts $summary "sram_hold_slow     [worst min slow -to $sram_pins]"
+puts $summary "mask_slack_slow    [worst max slow -from $winners -to $mask_pins]"
+close $summary
+puts [exec cat $reports/final_summary.txt]
