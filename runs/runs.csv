@@ -2,6 +2,7 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 001,1baf730,grid,,,,,,624785,001-grid-islands.rst
 002,1baf730,placed (fenced bays; no setup margin),-0.188,-0.796,-0.268,,,654715,002-placement-bays.rst
 003,1baf730,placed,+0.006,0,-0.269,,,663669,003-placement-timing.rst
+003b,e04ba4b,"placed (frozen RTL; wire estimates from the LEF, half the extracted capacitance per run 005)",+0.533,0,-0.248,,,680378,commit message of e04ba4b
 004,e04ba4b,"routed, GDS, full sign-off (FAIL)",-2.943,-660.7,-0.027,4,0,806650,004-clock-tree-routing.rst
 005,e04ba4b,"global route (detailed route not finished)",-0.444 (global-route estimate),-8.519,-0.022 (slow -0.123),5,,831302,005-parasitics-antennas.rst
 006,e04ba4b,"project checks (scan shift, four-state, port-register skew) on the placed and clock-tree databases",,,,,,,006-project-checks.rst
