@@ -6,3 +6,4 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 004,e04ba4b,"routed, GDS, full sign-off (FAIL)",-2.943,-660.7,-0.027,4,0,806650,004-clock-tree-routing.rst
 005,e04ba4b,"global route (detailed route not finished)",-0.444 (global-route estimate),-8.519,-0.022 (slow -0.123),5,,831302,005-parasitics-antennas.rst
 006,e04ba4b,"project checks (scan shift, four-state, port-register skew) on the placed and clock-tree databases",,,,,,,006-project-checks.rst
+007,e04ba4b,"placed by make ci on a clean clone of f6fa68a (run 005 flow, extracted wire figures)",+0.043,0,-0.203,,,698729,this table
