@@ -7,3 +7,4 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 005,e04ba4b,"global route (detailed route not finished)",-0.444 (global-route estimate),-8.519,-0.022 (slow -0.123),5,,831302,005-parasitics-antennas.rst
 006,e04ba4b,"project checks (scan shift, four-state, port-register skew) on the placed and clock-tree databases",,,,,,,006-project-checks.rst
 007,e04ba4b,"placed by make ci on a clean clone of f6fa68a (run 005 flow, extracted wire figures)",+0.043,0,-0.203,,,698729,this table
+008,e04ba4b,"placed, mask update path tightened for repair (make ci stages on the clean clone)",+0.025,0,-0.203,,,698927,008-mask-path.rst

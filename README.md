@@ -19,8 +19,8 @@ Nothing is signed off.
 | cycles per block, sustained | at most 160 | 124 | e04ba4b, bench `test=workload` |
 | latency, last window beat to result, three passes | at most 170 cycles | 131 | e04ba4b, bench `test=workload` |
 | clk setup at slow, func mode, OCV, routed | slack at least 0 | -2.943 ns, 1,060 endpoints (missed) | 436ac91, run 004 sign-off |
-| clk setup at slow, placed | within 5% of the period (-0.37 ns) | +0.043 ns, TNS 0, with extracted wire figures | f6fa68a, run 007 (make ci) |
-| mask update path setup at slow | at least 2 ns | +1.690 ns placed with extracted wire figures (run 007, missed), +0.947 ns routed (run 004, missed); +2.332 ns with the LEF's figures (run 003b) | f6fa68a, 436ac91, e04ba4b |
+| clk setup at slow, placed | within 5% of the period (-0.37 ns) | +0.025 ns, TNS 0, with extracted wire figures | run 008 (make ci stages) |
+| mask update path setup at slow | at least 2 ns | +2.236 ns placed (run 008); +0.947 ns routed in run 004, before this fix (missed) | run 008, 436ac91 |
 | hold at fast / slow, routed | slack at least 0 | -0.027 ns (7 scan paths) / +0.139 ns | 436ac91, run 004 sign-off |
 | SRAM input hold at slow / fast | slack at least 0 | +0.189 / +0.146 ns | 436ac91, run 004 |
 | port registers from the mean clock arrival | within 500 ps | +293 ps slow, +199 ps fast | 436ac91, run 004 sign-off |
@@ -35,7 +35,7 @@ Nothing is signed off.
 | coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | e04ba4b, `signoff --only coverage` |
 
 Open items:
-- Timing closure: setup at slow after routing, the mask update path's 2 ns (missed already at placement once the wire estimates follow extraction: 1.690 ns in run 007), hold on seven scan paths, slew and capacitance on the long crossings, antennas, and the checks that need a readable final netlist. Run 005 addresses each cause; the next full sign-off run decides them.
+- Timing closure: setup at slow after routing, the mask update path's 2 ns after routing (met at placement since run 008, not yet rerun to routing), hold on seven scan paths, slew and capacitance on the long crossings, antennas, and the checks that need a readable final netlist. Run 005 addresses each cause; the next full sign-off run decides them.
 - The clock trees are the tree builder's, not yet the planned single run to the pass bay with a split trunk and matched bay subtrees; the port registers are within the 500 ps all the same.
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros.
 - The specification's locked planned size is 62,000 cells, twice the statement of work's 31,000, while the design measures about 23,000. The sign-off size check bounds only from above, so it passes. The item is listed in signoff/pending.
