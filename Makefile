@@ -12,9 +12,9 @@ SDC = constraints/bbe_func.sdc constraints/bbe_shift.sdc constraints/bbe_common.
 TCL = flow/common.tcl flow/settings.py
 PY = flow/settings.py
 
-.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts groute route final gds shift report image ci-flow
+.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts grepair groute route final gds shift report image image-routed congestion views ci-flow
 
-flow: report image gds
+flow: report image gds image-routed congestion views
 
 # SYNTHESIS
 synth:
@@ -64,20 +64,24 @@ stitch: ties
 	    --outputs $(BUILD)/8_stitch.odb -- $(ODB) flow/stitch.py
 
 resize: stitch
-	$(STAGE) resize --after stitch --inputs flow/resize.tcl $(TCL) $(SDC) --settings kit placement \
+	$(STAGE) resize --after stitch --inputs flow/resize.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement timing \
 	    --outputs $(BUILD)/9_placed.odb -- $(OPENROAD) flow/resize.tcl
 
 # CLOCK TREE
 # The tree and the routing stages take more threads than the rest.
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 6
 
 cts: resize
-	THREADS=$(ROUTE_THREADS) $(STAGE) cts --after resize --inputs flow/cts.tcl $(TCL) $(SDC) --settings kit placement clock \
+	THREADS=$(ROUTE_THREADS) $(STAGE) cts --after resize --inputs flow/cts.tcl flow/clock.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement clock timing \
 	    --outputs $(BUILD)/10_cts.odb -- $(OPENROAD) flow/cts.tcl
 
 # ROUTING
-groute: cts
-	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after cts --inputs flow/groute.tcl $(TCL) $(SDC) --settings kit placement routing \
+grepair: cts
+	THREADS=$(ROUTE_THREADS) $(STAGE) grepair --after cts --inputs flow/grepair.tcl flow/routing.tcl flow/mask.tcl $(TCL) $(SDC) \
+	    --settings kit placement routing clock timing --outputs $(BUILD)/11_repaired.odb -- $(OPENROAD) flow/grepair.tcl
+
+groute: grepair
+	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after grepair --inputs flow/groute.tcl flow/routing.tcl $(TCL) $(SDC) --settings kit placement routing \
 	    --outputs $(BUILD)/11_groute.odb -- $(OPENROAD) flow/groute.tcl
 
 route: groute
@@ -96,6 +100,17 @@ gds: final
 	$(STAGE) gds --after final --inputs flow/gds.py $(PY) --settings kit views \
 	    --outputs $(BUILD)/6_final.gds -- $(KLAYOUT_PYTHON) flow/gds.py
 
+# HAND-OFF VIEWS
+# A timing model for each corner, the abstract, the functional SDC, and the netlist, DEF, SPEF and GDS of
+# the final stages.
+CORNERS = slow fast typical
+
+views: $(addprefix views-,$(CORNERS))
+
+views-%: final
+	$(STAGE) views-$* --after final --inputs flow/views.tcl $(TCL) $(SDC) --settings kit \
+	    --outputs $(BUILD)/views/bbe_$*.lib -- env CORNER=$* $(OPENROAD) flow/views.tcl
+
 # REPORTS
 # Shift mode is only read and checked here; its timing waits for the clock tree.
 shift: resize
@@ -106,11 +121,23 @@ report: shift
 	$(STAGE) report --after resize --inputs flow/report.tcl $(TCL) $(SDC) --settings kit placement timing \
 	    --outputs $(BUILD)/reports/summary.txt -- env MODE=func $(OPENROAD) flow/report.tcl
 
-# The picture is drawn off screen; Qt wants a private runtime folder.
+# The pictures are drawn off screen; Qt wants a private runtime folder.
+PICTURE = env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/runtime)
+
 image: resize
 	mkdir -p -m 700 $(BUILD)/runtime
 	$(STAGE) image --after resize --inputs flow/image.tcl $(TCL) --outputs $(BUILD)/layout.png -- \
-	    env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD)/runtime) $(OPENROAD) flow/image.tcl
+	    $(PICTURE) IMAGE_DB=$(BUILD)/9_placed.odb IMAGE_FILE=$(BUILD)/layout.png $(OPENROAD) flow/image.tcl
+
+# Route guides against free tracks, in each global-routing cell.
+congestion: groute
+	$(STAGE) congestion --after groute --inputs scripts/congestion.py --outputs $(BUILD)/congestion.png -- \
+	    $(ODB) scripts/congestion.py $(BUILD)/11_groute.odb --out $(BUILD)/congestion.png --report $(BUILD)/reports/congestion.txt
+
+image-routed: final
+	mkdir -p -m 700 $(BUILD)/runtime
+	$(STAGE) image-routed --after final --inputs flow/image.tcl $(TCL) --outputs $(BUILD)/routed.png -- \
+	    $(PICTURE) IMAGE_DB=$(BUILD)/6_final.odb IMAGE_FILE=$(BUILD)/routed.png $(OPENROAD) flow/image.tcl
 
 # SIGN-OFF
 # The whole run, from a clean checkout to GDS, then the sign-off command and the project's own checks on

@@ -258,6 +258,73 @@ With the macros (637,731 um2 in all) the core at 46% utilization needs 2.70 mm2.
 The 4:1 outline then gives a core about 3,311 um wide and 813 um (215 rows) tall, which holds the 208 rows (786.24 um) that the standing macros need, so no departure from the outline rule is required.
 The die adds a 10 um margin on each side (3,331 x 833 um).
 
+Floorplan
+---------
+
+The block is a strip with its eight SRAMs standing across it, each rotated so that its pin edge faces the bay whose logic it serves.
+A pair of macros faces each line bay, so the window and error banks sit at the height of the lanes that read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bay (west to east)
+     - between
+     - units
+     - pins
+   * - control
+     - west core edge and u_bank_w0
+     - u_regs, u_config, u_desc, reset synchronizers, engine sequencer
+     - me_* on the north edge, APB, clocks, resets and scan on the west edge
+   * - even line
+     - u_bank_w0 and u_bank_w1
+     - u_engine.u_bay_even
+     -
+   * - pass
+     - u_bank_e0 and u_bank_e1
+     - u_loader, accumulator, candidate buffers, selector, assignment, pass counter
+     - win_* on the north edge
+   * - odd line
+     - u_bank_w2 and u_bank_w3
+     - u_engine.u_bay_odd
+     -
+   * - result
+     - u_line_m and u_line_v
+     - u_result
+     - out_* on the south edge
+
+The macros keep a 2.4 um halo on the pin edge, 6 um behind and 4 um at the ends, and rows are cut under them.
+Each bay's width is shared out in proportion to the cell area of its units.
+During global placement each bay is a fence for its units' cells; the fences are then removed, since legalizing inside them moved cells by hundreds of microns.
+
+Signals route on Metal2 to Metal5.
+The macros block Metal1 to Metal4, so every net that crosses a macro runs on Metal5 over it.
+The long crossings are the default mask's round trip (control to result to pass, 128 nets), the descriptor head (control to result, 74) and the candidate vectors (result to pass, 60).
+
+The supply grid has Metal1 rails, TopMetal1 straps 5 um wide every 50.4 um (the block's supply pins), and a Metal5 and TopMetal1 ring that joins the bays' rail islands.
+The SRAMs take their supplies on Metal4 bars across their width, and 1 um Metal5 straps over every eighth bar pair join them to the TopMetal1 straps.
+The core has no Metal5 straps, which leaves Metal5 to the crossings.
+Only filler cells are placed, since the kit's decap cells break rule M1.b.
+
+Clock trees
+-----------
+
+Both clocks enter on the west edge.
+clk runs in one line of sg13g2_buf_16 buffers at the strip's mid-height to the pass bay, where it splits into a west branch (even line, control) and an east branch (odd line, result).
+The trunk buffers stand only in bays, at most 300 um apart, so every macro is crossed on Metal5.
+In each bay, distribution buffers at one depth drive the tap of the bay's free registers and SRAMs and the clock pin of each clock gate, at most eight roots each.
+The tree builder grows the subtrees below the taps and gates, with leaf clusters of at most eight sinks, since Liberty's fanout limit of 8 holds on clock nets too.
+The builder does not balance one subtree against another, so sg13g2_buf_4 stages are then added ahead of the early bays and branches until each branch's mean insertion delay at slow is within one stage (about 0.13 ns) of the latest branch's.
+pclk runs from its pin into the control bay and has one subtree there.
+
+Feeding the bays from the middle keeps the port registers of the control, pass and result bays within the 500 ps of the mean clock arrival that sign-off allows.
+Within a tap the builder gives the SRAM clock pins a shallower subtree than their capture flops, so the SRAMs are clocked about 0.45 to 0.9 ns ahead of their capture flops at slow.
+This is kept as useful skew: it adds to the read path, which binds (about 1.3 ns for setup and skew), and to the hold of the SRAM inputs (0.92 ns at slow), and it takes from the SRAM input setup, which has nanoseconds to spare.
+
+The mask register's branch is balanced 0.3 ns past the others.
+The winner registers sit in the deepest gated subtrees, whose leaves reach 0.33 ns past their branch mean, and the mask update path must keep 2 ns for the ECOs.
+The mask register's own paths out have 1.4 ns to spare at slow.
+A register added by an ECO to extend the mask update (ECO B's flag) takes its clock from a leaf of this branch, or loses the 0.3 ns.
+
 RTL freeze
 ----------
 

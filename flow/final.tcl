@@ -4,6 +4,17 @@ read_libraries {slow fast}
 read_db $build/12_route.odb
 set reports $build/reports
 
+# PORT NAMES
+# A net can keep a port's name after stitching has moved the port to a chain (scan_out[0], whose tie-low
+# net still holds the SRAM test inputs), and the netlist would then join the two. Such a net is renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$bterm getNet] ne $net} {
+        $net rename [regsub -all {[^A-Za-z0-9_]+} [$bterm getName] _]tied
+    }
+}
+
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb

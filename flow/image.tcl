@@ -1,7 +1,7 @@
 source flow/common.tcl
 
-read_db $build/9_placed.odb
+read_db $::env(IMAGE_DB)
 
 # The picture shows macros, cells and pins; the supply grid would cover them.
 save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Misc/Regions false} $build/layout.png
+    -display_option {Misc/Regions false} $::env(IMAGE_FILE)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/mask.tcl
 
 read_libraries slow
 read_db $build/8_stitch.odb
@@ -22,11 +23,7 @@ foreach name {test_mode scan_en} {
 estimate_parasitics -placement
 repair_design
 # Legalization costs about 0.2 ns on the worst paths, which the setup margin covers.
-# The mask update path must keep 2 ns for the two ECOs, far beyond that margin, so repair alone sees it
-# tightened to 5.2 ns, which leaves about 2.2 ns at the real period. The database keeps no constraints,
-# so reports and sign-off time it at the period again.
-set_max_delay 5.2 -from [get_cells {u_engine.u_assign.foreground_error_q* u_engine.u_assign.background_error_q*}] \
-    -to [get_pins u_engine.u_assign.mask_q*/D]
+tighten_mask_path [setting timing mask_repair_delay]
 repair_timing -setup -repair_tns 100 -setup_margin [setting placement setup_margin]
 
 # LEGALIZE

@@ -49,3 +49,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "Registers are 32-bit words at byte addresses, and the register file ignores apb_addr[1:0] (interface note, Registers)."
+
+# CROSSINGS
+# Configuration and counters cross between clk and pclk by one four-phase handshake (interface note,
+# Configuration and counters across clocks).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_ack", "u_regs.cfg_req"]
+reason = "Handshake request and acknowledge, each into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold"]
+to = ["u_config.clear_copy", "u_config.clip_copy", "u_config.mask_copy", "u_config.passes_copy"]
+reason = "The pclk holding register loads only between rounds; the clk copy loads on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold"]
+to = ["u_regs.blocks", "u_regs.desc_drops", "u_regs.win_drops"]
+reason = "The clk status holding register is stable while a round is open; the pclk counters load on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.first_stage", "u_clk_reset.second_stage"]
+reason = "Asynchronous assertion, release through the clk reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.first_stage", "u_pclk_reset.second_stage"]
+reason = "Asynchronous assertion, release through the pclk reset synchronizer."
