@@ -12,7 +12,7 @@ SDC = constraints/bbe_func.sdc constraints/bbe_shift.sdc constraints/bbe_common.
 TCL = flow/common.tcl flow/settings.py
 PY = flow/settings.py
 
-.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts grepair groute route final gds shift report image image-routed congestion views ci-flow
+.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts grepair groute route final gds shift report image image-routed congestion views eco ci-flow
 
 flow: report image gds image-routed congestion views
 
@@ -92,6 +92,12 @@ route: groute
 final: route
 	$(STAGE) final --after route --inputs flow/final.tcl $(TCL) $(SDC) --settings kit views timing \
 	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef -- $(OPENROAD) flow/final.tcl
+
+# Timing repair on the routed database, routing only the nets that it changed (not yet part of the flow).
+eco: final
+	THREADS=$(ROUTE_THREADS) $(STAGE) eco --after final --inputs flow/eco.tcl flow/mask.tcl $(TCL) $(SDC) \
+	    --settings kit placement parasitics routing views timing eco --timeout 10800 \
+	    --outputs $(BUILD)/12_eco.odb -- $(OPENROAD) flow/eco.tcl
 
 # The stream-out runs in a Python that has the klayout module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -73,8 +73,8 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
    * - 12
      - The clock cannot share leaves with the SRAMs (fanout limit 8), and a trunk fed from the west put the me_* and out_* registers 0.9 to 1.3 ns apart.
      - moderate
-     - The clock runs to the pass bay and splits east and west with matched bay subtrees.
-     - The port-register skew script and sign-off's clocks check.
+     - The clock runs to the pass bay and splits east and west with matched bay subtrees (plan, Clock trees).
+     - The port-register skew script (run 012: within +84 ps of the mean at slow) and sign-off's clocks check.
    * - 13
      - rst_n alone after 40 beats of window T: the remaining 36 beats arrive as a short window with T's tag, and descriptor T then matches it. The block either never starts or runs on misplaced beats.
      - serious

@@ -57,3 +57,19 @@ The tree builder delays the SRAM clock pins with chains of buffers to match its 
 Repair left them at +0.15 ns on the first global routes, the second global route read +0.028 ns, and the final routes took another 0.2 ns.
 The mask update path also ends 18 ps short of its 2 ns.
 Run 010 replaces the stock trees with the planned trunk, which clocks the SRAMs ahead of their capture flops.
+
+Sign-off
+--------
+
+The full sign-off run on run 009 (``signoff run signoff/bbe.toml``, 8 threads, 62 minutes of it in drc) ended SIGNOFF FAIL, only because pending rows written for run 004 no longer had anything under them.
+Setup at slow was met by 1 ps on sign-off's own extraction (the flow's read +0.104 ns), and drc, lvs, antenna, parasitics, gate-level simulation, power (67.8 mW) and IR drop passed.
+What still failed:
+
+- slack: hold on 16 SRAM data inputs, -0.153 ns at slow, -0.116 ns at fast (above).
+- electrical: 13 slew misses at slow, worst u_bank_w3.u_sram/A_ADDR[7] at 1.762 ns against 0.595 ns, driven by a mux2_1 whose inputs are both tied low; 35 capacitance misses at slow, worst u_result.g_133/X at 440 fF against 300 fF.
+- clocks: 232 ps of clock slew at typical on 6 capture flops of u_bank_e1, against 150 ps.
+- structure: apb_addr[1:0] unread (they are ignored by design, now listed as allowed), and scan_out[0] joined to the tie-low net of the SRAM test inputs, which kept the port's name after stitching (the final stage now renames it).
+- equiv: 8 SRAM test inputs differ from the synthesized netlist, by the same short.
+- crossings: the five clock and reset crossings were not yet listed (now in the sign-off configuration).
+- rtl: 1,248 registers of the RTL had no twin by name in the netlist (all of u_engine.u_candidates slot_q, u_loader.wdata_q, the accumulator's pair and quad sums), and 1,268 registers downstream of them differed; equiv, which compares the final netlist with the synthesized one, passed for every register.
+  Run 012, whose final stage renames the shorted net, passes rtl, so the short is the likely cause; run 009 was not repeated with the rename.

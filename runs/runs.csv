@@ -8,3 +8,9 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 006,e04ba4b,"project checks (scan shift, four-state, port-register skew) on the placed and clock-tree databases",,,,,,,006-project-checks.rst
 007,e04ba4b,"placed by make ci on a clean clone of f6fa68a (run 005 flow, extracted wire figures)",+0.043,0,-0.203,,,698729,this table
 008,e04ba4b,"placed, mask update path tightened for repair (make ci stages on the clean clone)",+0.025,0,-0.203,,,698927,008-mask-path.rst
+009,e04ba4b,"routed, GDS, full sign-off FAIL on stale pending rows (stock clock trees, repair at global route)",+0.001 (sign-off),0,-0.116 (sign-off),4,0,876829,009-global-route-repair.rst
+010,e04ba4b,"global route (planned clock trunk, hold margin 0.15 ns; detailed route stopped)",+0.063 (global-route estimate),0,+0.127,10,,,010-clock-trunk.rst
+010b,e04ba4b,"global route (trunk, hold margin 0.1 ns; detailed route stopped)",+0.061 (global-route estimate),0,+0.079,10,,832654,010-clock-trunk.rst
+011,e04ba4b,"global route (trunk, slow mask path drivers buffered; detailed route stopped)",+0.070 (global-route estimate),0,+0.083,9,,833739,012-mask-path.rst
+012,e04ba4b,"routed, GDS, full sign-off OPEN (trunk, mask drivers, mask branch 0.3 ns late; flow of 5121cb7)",-0.071 (sign-off),-0.171,-0.036 (sign-off),17,0,834250,012-mask-path.rst
+013,e04ba4b,"timing repair trial on run 009's routed database (not used)",+0.104,0,-0.065,,0,,013-eco-trial.rst
