@@ -1,8 +1,8 @@
 Runs 011 and 012: the mask update path with the trunk
 =====================================================
 
-With the trunk (run 010b) the mask update path read +1.805 ns at global route, short of the 2 ns that the ECOs need.
-Its worst path showed two causes::
+With the trunk (runs 010 and 010b) the mask update path read +1.762 and +1.805 ns at global route, short of the 2 ns that the ECOs need.
+Its worst path in run 010 showed two causes::
 
      1    0.061    0.937    0.899    5.977 ^ u_engine.u_assign.g_1572/Y (sg13g2_o21ai_1)
      3    0.050    0.134    0.511    6.488 ^ fanout687/X (sg13g2_buf_4)
