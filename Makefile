@@ -12,7 +12,7 @@ SDC = constraints/bbe_func.sdc constraints/bbe_shift.sdc constraints/bbe_common.
 TCL = flow/common.tcl flow/settings.py
 PY = flow/settings.py
 
-.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts grepair groute route final gds shift report image image-routed congestion views eco ci-flow
+.PHONY: flow synth import scan floorplan macros pins grid place spares ties stitch resize cts grepair groute route extract postroute final gds shift report image image-routed congestion views ci-flow
 
 flow: report image gds image-routed congestion views
 
@@ -47,7 +47,7 @@ grid: pins
 
 # PLACEMENT
 place: grid
-	$(STAGE) place --after grid --inputs flow/place.tcl $(TCL) $(SDC) --settings kit placement \
+	$(STAGE) place --after grid --inputs flow/place.tcl $(TCL) $(SDC) --settings kit placement parasitics \
 	    --outputs $(BUILD)/7_global.odb -- $(OPENROAD) flow/place.tcl
 
 # Spare gates and scan flops join the bays before the chains are stitched, so that the flops are in them.
@@ -64,7 +64,7 @@ stitch: ties
 	    --outputs $(BUILD)/8_stitch.odb -- $(ODB) flow/stitch.py
 
 resize: stitch
-	$(STAGE) resize --after stitch --inputs flow/resize.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement timing \
+	$(STAGE) resize --after stitch --inputs flow/resize.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement timing parasitics \
 	    --outputs $(BUILD)/9_placed.odb -- $(OPENROAD) flow/resize.tcl
 
 # CLOCK TREE
@@ -72,32 +72,37 @@ resize: stitch
 ROUTE_THREADS ?= 6
 
 cts: resize
-	THREADS=$(ROUTE_THREADS) $(STAGE) cts --after resize --inputs flow/cts.tcl flow/clock.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement clock timing \
+	THREADS=$(ROUTE_THREADS) $(STAGE) cts --after resize --inputs flow/cts.tcl flow/clock.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement clock timing parasitics \
 	    --outputs $(BUILD)/10_cts.odb -- $(OPENROAD) flow/cts.tcl
 
 # ROUTING
 grepair: cts
 	THREADS=$(ROUTE_THREADS) $(STAGE) grepair --after cts --inputs flow/grepair.tcl flow/routing.tcl flow/mask.tcl $(TCL) $(SDC) \
-	    --settings kit placement routing clock timing --outputs $(BUILD)/11_repaired.odb -- $(OPENROAD) flow/grepair.tcl
+	    --settings kit placement routing clock timing parasitics --outputs $(BUILD)/11_repaired.odb -- $(OPENROAD) flow/grepair.tcl
 
 groute: grepair
-	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after grepair --inputs flow/groute.tcl flow/routing.tcl $(TCL) $(SDC) --settings kit placement routing \
+	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after grepair --inputs flow/groute.tcl flow/routing.tcl $(TCL) $(SDC) --settings kit placement routing parasitics \
 	    --outputs $(BUILD)/11_groute.odb -- $(OPENROAD) flow/groute.tcl
 
 route: groute
 	THREADS=$(ROUTE_THREADS) $(STAGE) route --after groute --inputs flow/route.tcl $(TCL) --settings kit routing --timeout 10800 \
 	    --outputs $(BUILD)/12_route.odb -- $(OPENROAD) flow/route.tcl
 
-# FINAL VIEWS
-final: route
-	$(STAGE) final --after route --inputs flow/final.tcl $(TCL) $(SDC) --settings kit views timing \
-	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef -- $(OPENROAD) flow/final.tcl
+# REPAIR ON THE ROUTED DATABASE
+# Extraction runs in a session of its own, since it leaves wires that detailed_route cannot read.
+extract: route
+	$(STAGE) extract --after route --inputs flow/extract.tcl $(TCL) --settings views \
+	    --outputs $(BUILD)/12_route.spef -- $(OPENROAD) flow/extract.tcl
 
-# Timing repair on the routed database, routing only the nets that it changed (not yet part of the flow).
-eco: final
-	THREADS=$(ROUTE_THREADS) $(STAGE) eco --after final --inputs flow/eco.tcl flow/mask.tcl $(TCL) $(SDC) \
-	    --settings kit placement parasitics routing views timing eco --timeout 10800 \
-	    --outputs $(BUILD)/12_eco.odb -- $(OPENROAD) flow/eco.tcl
+postroute: extract
+	THREADS=$(ROUTE_THREADS) $(STAGE) postroute --after extract --inputs flow/postroute.tcl flow/reroute.tcl flow/mask.tcl $(TCL) $(SDC) \
+	    --settings kit placement parasitics routing views timing postroute --timeout 10800 \
+	    --outputs $(BUILD)/13_postroute.odb -- $(OPENROAD) flow/postroute.tcl
+
+# FINAL VIEWS
+final: postroute
+	$(STAGE) final --after postroute --inputs flow/final.tcl $(TCL) $(SDC) --settings kit parasitics views timing \
+	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef -- $(OPENROAD) flow/final.tcl
 
 # The stream-out runs in a Python that has the klayout module.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -107,24 +112,33 @@ gds: final
 	    --outputs $(BUILD)/6_final.gds -- $(KLAYOUT_PYTHON) flow/gds.py
 
 # HAND-OFF VIEWS
-# A timing model for each corner, the abstract, the functional SDC, and the netlist, DEF, SPEF and GDS of
-# the final stages.
+# Everything goes to $(BUILD)/views. A session for each corner writes its timing model and SPEF, the slow
+# one also the abstract, netlist and GDS, and a session for each mode then writes its SDC. The views hash
+# the revision's final files, so an ECO revision, built by its own stages, names none:
+# make views BUILD=build/eco_a VIEWS_AFTER=
 CORNERS = slow fast typical
+MODES = func shift
+VIEWS_AFTER ?= gds
+REVISION = $(addprefix $(BUILD)/6_final.,odb v spef gds)
 
-views: $(addprefix views-,$(CORNERS))
+views: $(addprefix views-,$(CORNERS)) $(addprefix views-sdc-,$(MODES))
 
-views-%: final
-	$(STAGE) views-$* --after final --inputs flow/views.tcl $(TCL) $(SDC) --settings kit \
-	    --outputs $(BUILD)/views/bbe_$*.lib -- env CORNER=$* $(OPENROAD) flow/views.tcl
+$(addprefix views-,$(CORNERS)): views-%: $(VIEWS_AFTER)
+	$(STAGE) views-$* --inputs flow/views.tcl $(TCL) $(SDC) $(REVISION) --settings kit parasitics \
+	    --outputs $(BUILD)/views/bbe_$*.lib $(BUILD)/views/bbe_$*.spef -- env CORNER=$* $(OPENROAD) flow/views.tcl
+
+$(addprefix views-sdc-,$(MODES)): views-sdc-%: views-slow
+	$(STAGE) views-sdc-$* --after views-slow --inputs flow/views_sdc.tcl $(TCL) $(SDC) --settings kit \
+	    --outputs $(BUILD)/views/bbe_$*.sdc -- env MODE=$* $(OPENROAD) flow/views_sdc.tcl
 
 # REPORTS
 # Shift mode is only read and checked here; its timing waits for the clock tree.
 shift: resize
-	$(STAGE) shift --after resize --inputs flow/report.tcl $(TCL) $(SDC) --settings kit placement \
+	$(STAGE) shift --after resize --inputs flow/report.tcl $(TCL) $(SDC) --settings kit placement parasitics \
 	    -- env MODE=shift $(OPENROAD) flow/report.tcl
 
 report: shift
-	$(STAGE) report --after resize --inputs flow/report.tcl $(TCL) $(SDC) --settings kit placement timing \
+	$(STAGE) report --after resize --inputs flow/report.tcl $(TCL) $(SDC) --settings kit placement timing parasitics \
 	    --outputs $(BUILD)/reports/summary.txt -- env MODE=func $(OPENROAD) flow/report.tcl
 
 # The pictures are drawn off screen; Qt wants a private runtime folder.
@@ -144,6 +158,9 @@ image-routed: final
 	mkdir -p -m 700 $(BUILD)/runtime
 	$(STAGE) image-routed --after final --inputs flow/image.tcl $(TCL) --outputs $(BUILD)/routed.png -- \
 	    $(PICTURE) IMAGE_DB=$(BUILD)/6_final.odb IMAGE_FILE=$(BUILD)/routed.png $(OPENROAD) flow/image.tcl
+
+# REVISIONS
+include $(wildcard eco/*.mk)
 
 # SIGN-OFF
 # The whole run, from a clean checkout to GDS, then the sign-off command and the project's own checks on
@@ -166,6 +183,8 @@ signoff: flow
 	ln -sf $(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef $(BUILD)/spef/slow.spef; \
 	ln -sf $(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef $(BUILD)/spef/fast.spef; \
 	$(PYTHON) scripts/clock_skew.py $(BUILD)/6_final.odb --spef $(BUILD)/spef || status=1; \
+	$(PYTHON) scripts/correlation.py $(BUILD)/reports/final_endpoints.tsv $(SIGNOFF_OUT)/timing/func \
+	    --out $(BUILD)/reports/correlation.txt || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -9,6 +9,7 @@ proc setting {args} {
 
 # LIBRARIES
 proc read_libraries {corners} {
+    set ::corners $corners
     if {[llength $corners] > 1} {
         define_corners {*}$corners
         foreach corner $corners {
@@ -80,13 +81,57 @@ proc read_constraints {mode} {
 # PARASITICS
 # Resistance (kohm/um) and capacitance (pF/um) for estimates before extraction. The technology LEF gives
 # about 0.09 fF/um, half of what extraction finds on long routed nets, which hid a 2.3 ns setup miss on
-# the Metal5 crossings until the final timing.
-proc set_wire_layers {} {
-    dict for {layer values} [setting parasitics layers] {
-        set_layer_rc -layer $layer -resistance [lindex $values 0] -capacitance [lindex $values 1]
+# the Metal5 crossings until the final timing. Sign-off extracts once and scales the capacitance for each
+# corner (1.12 at slow, 0.88 at fast), so estimates and extracted views here take the same factors.
+proc corner_option {corner} {
+    if {[llength $::corners] > 1} {
+        return [list -corner $corner]
     }
-    set_wire_rc -signal -resistance [lindex [setting parasitics signal] 0] -capacitance [lindex [setting parasitics signal] 1]
-    set_wire_rc -clock -resistance [lindex [setting parasitics clock] 0] -capacitance [lindex [setting parasitics clock] 1]
+    return {}
+}
+
+proc set_wire_layers {} {
+    foreach corner $::corners {
+        set scale [setting parasitics corner_capacitance $corner]
+        set option [corner_option $corner]
+        dict for {layer values} [setting parasitics layers] {
+            set_layer_rc {*}$option -layer $layer -resistance [lindex $values 0] \
+                -capacitance [expr {[lindex $values 1] * $scale}]
+        }
+        foreach kind {signal clock} {
+            set values [setting parasitics $kind]
+            set_wire_rc {*}$option -$kind -resistance [lindex $values 0] -capacitance [expr {[lindex $values 1] * $scale}]
+        }
+    }
+}
+
+# The nominal SPEF is written as extracted, and a copy for each loaded corner with sign-off's factor in its
+# capacitance unit. Extraction rewrites the wires in memory, so the database is written before it.
+proc extract {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [setting views extraction_rules]
+    write_spef $::build/$name.spef
+}
+
+proc extract_corners {name} {
+    extract $name
+    read_corner_spefs $name
+}
+
+proc read_corner_spefs {name} {
+    set file [open $::build/$name.spef]
+    set text [read $file]
+    close $file
+    foreach corner $::corners {
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT [setting parasitics corner_capacitance $corner] PF" scaled]} {
+            error "$name.spef has no capacitance unit line"
+        }
+        set file [open $::build/${name}_$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef {*}[corner_option $corner] $::build/${name}_$corner.spef
+    }
 }
 
 # TIMING

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
-read_libraries {slow fast}
-read_db $build/12_route.odb
+read_libraries {slow fast typical}
+read_db $build/13_postroute.odb
 set reports $build/reports
 
 # PORT NAMES
@@ -23,11 +23,7 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_power.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [setting views extraction_rules]
-write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+extract_corners 6_final
 
 # TIMING
 set ::clock_tree_built 1
@@ -36,11 +32,25 @@ set format {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
 report_checks -path_delay max -corner slow -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_setup_slow.txt
 report_checks -path_delay min -corner fast -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_hold_fast.txt
 report_checks -path_delay min -corner slow -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_hold_slow.txt
+report_checks -path_delay min -corner typical -group_path_count [setting timing paths] -sort_by_slack {*}$format > $reports/final_hold_typical.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 
 set winners [get_cells [setting timing winner_registers]*]
 set mask_pins [get_pins [setting timing mask_register]*/D]
 report_checks -path_delay max -corner slow -from $winners -to $mask_pins {*}$format > $reports/final_mask_path.txt
 
+
+# ENDPOINT SLACK
+# The worst endpoints of each check, for the correlation with sign-off's timing.
+set endpoints [open $reports/final_endpoints.tsv w]
+puts $endpoints "check\tcorner\tendpoint\tslack_ns"
+foreach {delay corner} {max slow min fast min typical} {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+            -group_path_count [setting timing paths] -endpoint_path_count 1] {
+        puts $endpoints "$delay\t$corner\t[get_full_name [get_property $path endpoint]]\t[format %.4f [get_property $path slack]]"
+    }
+}
+close $endpoints
 
 # SRAM INPUT HOLD
 set sram_inputs {}
@@ -97,8 +107,10 @@ puts $summary "cell_area_um2      [format %.0f $area]"
 puts $summary "setup_wns_slow     [worst max slow]"
 puts $summary "setup_tns_slow     [format %.3f [total_negative_slack -corner slow -max]]"
 puts $summary "hold_wns_fast      [worst min fast]"
+puts $summary "hold_wns_typical   [worst min typical]"
 puts $summary "hold_wns_slow      [worst min slow]"
 puts $summary "sram_hold_fast     [worst min fast -to $sram_pins]"
+puts $summary "sram_hold_typical  [worst min typical -to $sram_pins]"
 puts $summary "sram_hold_slow     [worst min slow -to $sram_pins]"
 puts $summary "mask_slack_slow    [worst max slow -from $winners -to $mask_pins]"
 close $summary

@@ -24,7 +24,8 @@ report_global_timing estimate
 # second global route in one session counts the first one's wires as used.
 tighten_mask_path [setting routing mask_repair_delay]
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin [setting routing setup_margin]
+# Buffer removal stops repair with a segmentation fault in stitchTrees on the global routes' parasitics.
+repair_timing -setup -repair_tns 100 -setup_margin [setting routing setup_margin] -skip_buffer_removal
 
 # SLOW DRIVERS ON THE MASK UPDATE PATH
 # Each pixel's tie gate (an o21ai_1 or nand4_1) drives nine majority cells across the array, and repair

@@ -12,7 +12,7 @@ check_supply_pins
 
 # DETAILED ROUTE
 set_routing_layers -signal [setting routing min_layer]-[setting routing max_layer]
-set options [list -output_drc $build/reports/route_drc.rpt -droute_end_iter [setting routing iterations] -verbose 1]
+set options [list -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter [setting routing iterations] -verbose 1]
 detailed_route {*}$options
 
 # ANTENNAS

@@ -27,9 +27,17 @@ hierarchy -check -top $top
 # Modules are mapped one by one and flattened at the end, so that every cell keeps its unit's prefix
 # (u_engine.u_assign.g_12), which the floorplan uses to size and fill the bays.
 synth -top $top -run :fine
+
+# CONSTANTS ACROSS UNITS
+# A unit's constant outputs (the window banks' unused top address bit, from both the sequencer and the
+# loader) are not seen by its parent while hierarchy is kept, and the top's address mux kept both tied
+# inputs, driving four SRAM pins over long nets. They are propagated across the boundaries first.
+opt_hier
 opt -full
 # Adders take a Kogge-Stone carry tree; the default ripple carry is far too slow for 32-bit counters at this clock.
 synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
+opt_hier
+opt -full
 
 # Flops take the name of the register that they hold, so that equivalence points and constraints can name them.
 splitnets

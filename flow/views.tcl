@@ -8,15 +8,31 @@ set corner $::env(CORNER)
 # view can take the slow corner's clock-to-output and hide hold misses at the chip level.
 read_libraries $corner
 read_db $build/6_final.odb
-read_spef $build/6_final.spef
+
+# PARASITICS
+# The corner's copy of the extracted SPEF carries sign-off's capacitance scale in its unit line.
+read_corner_spefs 6_final
+file copy -force $build/6_final_$corner.spef $views/bbe_$corner.spef
+
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_constraints func
+
+# CLOCK PIN DRIVERS
+# The constraints give every input an sg13g2_buf_4 driver, the clock pins too, and write_timing_model
+# would count that driver into every arc. OpenSTA has no command that removes a driving cell, so the
+# clock ports get one without a cell, which leaves an ideal edge there. write_sdc crashes on such a
+# port, so no SDC is written in this session.
+foreach port [get_ports {clk pclk}] {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
+}
+
+# TIMING MODEL
 write_timing_model -library_name bbe_$corner -cell_name bbe_top $views/bbe_$corner.lib
 
-# ABSTRACT AND CONSTRAINTS
-# Both come from the slow session. The SDC is the functional mode as read, written out flat with each port
-# budget counted from its reference register's clock pin.
+# ABSTRACT, NETLIST AND LAYOUT
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/bbe.lef
-    write_sdc -no_timestamp $views/bbe_func.sdc
+    file copy -force $build/6_final.v $views/bbe.v
+    file copy -force $build/6_final.gds $views/bbe.gds
 }

@@ -71,3 +71,8 @@ max = 160
 [[goal]]
 figure = "bench_latency_cycles"
 max = 170
+
+[[goal]]
+figure = "die_area_um2"
+min = 2825000
+max = 2825500
