@@ -52,6 +52,32 @@ foreach {delay corner} {max slow min fast min typical} {
 }
 close $endpoints
 
+# LONG PATHS
+# The 100 worst setup endpoints at slow, with the distance from the start register to the end register
+# and the slowest transition on the way, to show crossings of the strip that a buffer tree slows down.
+set crossings [open $reports/final_long_paths.txt w]
+puts $crossings [format "%-8s %-9s %-8s %-9s %s" slack_ns span_um buffers slew_ns "startpoint -> endpoint"]
+foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+    set points [get_property $path points]
+    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex $points 0] pin]]]
+    set end [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    lassign [$start getLocation] x0 y0
+    lassign [$end getLocation] x1 y1
+    set buffers 0
+    set slew 0.0
+    foreach point $points {
+        set pin [get_property $point pin]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+        if {[get_property $pin direction] eq "output" && [string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr buffers
+        }
+    }
+    puts $crossings [format "%-8.3f %-9.0f %-8d %-9.3f %s -> %s" [get_property $path slack] \
+        [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] $buffers $slew \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $crossings
+
 # SRAM INPUT HOLD
 set sram_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -66,22 +92,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set sram_pins [get_pins $sram_inputs]
 
 # CLOCK ARRIVAL
-# Latency at every register clock pin and SRAM clock pin, midway between early and late, at each corner.
+# Latency at every register and SRAM clock pin, midway between early and late, at each corner.
 set latency [open $reports/clock_latency.tsv w]
 puts $latency "clock\tcorner\tpin\tlatency_ns"
 dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-        dict for {corner seconds} $corners {
-            puts $latency "$clock\t$corner\t[get_full_name $pin]\t[format %.4f [expr {$seconds * 1e9}]]"
-        }
-    }
-}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "direction == input"] {
-    if {![string match *CLK [get_name $pin]]} {
-        continue
-    }
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    dict for {clock corners} $arrival {
         dict for {corner seconds} $corners {
             puts $latency "$clock\t$corner\t[get_full_name $pin]\t[format %.4f [expr {$seconds * 1e9}]]"
         }
