@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed before design work, by reading concrete cases through it, and fixed.
 A second reading of the plan added cases 13 to 16.
+The ECO plan (Designed in for the ECOs) was then reviewed in the same way, by an independent reading of the statement of work and the plan alone, which added cases 17 to 21 (case 19 does not hold).
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=workload``); flow checks by their make target.
 
@@ -89,9 +90,34 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
      - ECO B's enable bit would cross to clk straight from the APB register, unlike the held configuration, and can go metastable while a round is in progress.
      - serious
      - ECO B takes a holding flop for the bit from the pclk spares, loaded with the holding register and not reset by presetn, and feeds the clk copy from it. The base reserves the bit and reads it as 0.
-     - ECO B's crossing check and its bench run (not built yet).
+     - ``test=exitcross`` (ECO B bench: 40 blocks under presetn must keep the bit, and the bit set while blocks run); the crossing check of ECO B's sign-off configuration.
    * - 16
      - A default mask written as all ones is itself one-sided, so a block without a valid entry above selects candidate 0 as background whatever the picture.
      - moderate
      - An all-ones or all-zeros committed default mask is replaced by the reset value (0x0F0F0F0F0F0F0F0F) in the engine.
      - ``test=onesided`` (default mask written as all ones).
+   * - 17
+     - ECO B: the plan said neither what the mask register holds when pass 1's new mask loads nor which loads set ``exit_check``. A first mask that bypassed the register would compare pass 1 with the previous block's final mask (or the reset value after rst_n) and could stop a block after one pass. A setup load that set ``exit_check`` would decide before matching.
+     - serious
+     - None needed in the RTL, which already loads the block's first mask into the mask register at setup and sets ``exit_check`` only from the load at the end of a pass that is not the last by ``final_pass`` (PASSES 0 counts as 1). The plan now says so.
+     - ``test=exit`` (ECO B bench): a block from the default mask D after one that ended on D, copies of two-pass blocks right after them, and the first block after rst_n, whose pass 1 gives the final mask before the reset.
+   * - 18
+     - ECO B: the spare flops were placed before clock tree synthesis and hang on the pass bay's tap, not under the mask register's branch, which is 0.3 ns late. The flag flop then captures 0.3 ns early, and the flag path keeps 2.0 - 1.3 - 0.3 = 0.4 ns, not 0.7.
+     - moderate
+     - The plan's register table gives each new flop's real leaf, and the flag path is budgeted at 0.4 ns at slow (about 0.7 ns on run 012). The clock tree stays as built.
+     - Setup slack of u_engine.u_assign.mask_unchanged in ECO B's routed run and its sign-off.
+   * - 19
+     - ECO A: with ties to background, a pass in which f equals b ties every pixel, so without an override the mask would be all zeros, not all ones as the Function section says.
+     - moderate
+     - Does not hold: the base RTL ORs ``same_candidate`` into every bit ahead of the mask register and the model returns all ones, and ECO A keeps both. The plan's ECO A section now states the outcome.
+     - ``test=ties`` phase 3 (ECO A bench): 8 single-vector blocks whose last pass has f equal to b, each all ones.
+   * - 20
+     - ECO B was not tested with PASSES 0 or 1 and the bit set, after rst_n alone in mid-traffic with the bit set, or with a block offered in the first cycles after rst_n ends.
+     - minor
+     - Bench phases added for each.
+     - ``test=exit`` phases 5 to 8 (ECO B bench).
+   * - 21
+     - A CTRL write just after a round starts waits for the next round, so a write in the last 25 cycles or so of block N can first change block N+2, and "the results change once, after the block in progress" is not guaranteed.
+     - minor
+     - The revision's interface note gives the copy's window (5 to 25 clk cycles after the write), and the bench predicts the first changed block from the write and the last beats.
+     - ``test=exitcross`` phases 1, 3 and 4 (ECO B bench).

@@ -200,6 +200,152 @@ Designed in for the ECOs
   In the base the bit is reserved and reads 0.
 - Spares: about 200 gates and eight clk scan flops beside the mask register and the pass counter, and four pclk scan flops and a few gates by the register file, placed after global placement with inputs tied.
 
+Each ECO is a patch in eco/ against the frozen RTL, model, case generator and testbench (and, for ECO B, the interface note), applied to a copy under build/ so that the base still builds unchanged.
+
+- ``make eco-a-source`` (``eco-b-source``) copies the sources to build/eco_a/src (build/eco_b/src), applies the patch, writes the revision's cases there with its own generator, runs the model's tests and writes a design file that names the patched copies. The revision's cases are not committed.
+- ``make eco-a-bench`` (``eco-b-bench``) runs the patched testbench through sign-off's bench check with the revision's configuration, signoff/bbe_eco_a.toml (bbe_eco_b.toml), whose design is that file. ``eco-a-function`` adds the design, coverage and mutant checks.
+
+ECO A: ties to background
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In u_engine.u_assign each pixel's vote ``pixel_foreground[n]`` becomes ``pixel_less[n]``, so a pixel with equal foreground and background errors goes to background.
+The revision's model assigns with ``<`` where the base uses ``<=``, and the rule of the Function section (ties to foreground) then holds for the base only.
+``pixel_equal`` loses its only load, the OR gate of each pixel, and the patched RTL drops it.
+The 64 equality comparators of the routed base can stay in place unconnected.
+No register is added or changed.
+
+When ``f`` equals ``b`` the new mask stays all ones, as in the Function section.
+The base sets it by an override (``same_candidate`` ORed into every bit ahead of the mask register), and the revision keeps the override and the model's rule.
+Without it every pixel would tie, so under the new rule every vote would be 0 and the mask all zeros, while the base would still get all ones from its votes.
+
+The change lies on the mask update path (winner error registers, compare, tie gate, 3x3 majority, mask register) and takes the OR level out of it.
+Each ``pixel_less[n]`` then drives the nine majority inputs that ``pixel_foreground[n]`` drove, instead of one OR input, so its driver may need a larger size or a buffer.
+This is where the estimate of 64 to 130 gates comes from.
+
+The revision's testbench adds ``test=ties``: 40 blocks whose winners tie on a corner group, an edge group and sometimes an inner group of pixels in every pass, from shared window sources (CLIP 0xFF) and from pixels that match neither motion (CLIP 0x08).
+Every one of these blocks gives another result when ties go to foreground.
+A third phase holds 8 single-vector blocks, whose last pass has ``f`` equal to ``b``, and fails on an RTL without the override (all zeros).
+Ties already present in the other cases change 56 of their 374 results; the patterns case is left out of that count, since under the new rule its generator picks other blocks.
+
+ECO B: early exit
+~~~~~~~~~~~~~~~~~
+
+CTRL bit 2 (EARLY_EXIT, reset 0) stops a block after the first pass that leaves the mask register as it was, and the revision's interface note states the rule (Registers, Early exit).
+A pass that leaves the mask unchanged is a fixed point, because the next pass would start from the same mask, so the bit changes only the passes-run field and the timing of a result.
+
+The pass counter decides the next pass when the last sums reach the selector, two cycles before the mask loads, and the sequencer issues the next pass's first read a cycle later.
+The flag is known only in the cycle after the load, when that read is already on its way, so with the bit set the pass counter holds the decision instead.
+
+As in the base, the mask register loads the block's first mask at setup, in the preamble, after the one-sided check of the line mask, and the accumulator reads the mask of every pass from it.
+When pass 1's new mask loads, the register therefore holds the block's own first mask, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
+The flag flop compares ``mask_d`` with ``mask_q`` in every cycle, but only the load at the end of a pass (``assign_enable``) sets ``exit_check``, and only when that pass is not the last by the base's own term (``final_pass``, with PASSES 0 counted as 1).
+The load at setup never sets it, so nothing is decided before matching.
+In the cycle after such a load ``exit_check`` raises ``finish`` when the flag is set or ``next_pass`` when it is clear.
+Each later pass therefore starts three cycles later with the bit set, and a block that stops ends a cycle after its last mask load.
+With the bit clear, ``exit_check`` stays low and the logic is that of the base.
+Ending a pass already issued instead would mean flushing the sequencer's read tokens in the control bay, about 1 mm from the pass counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - reset
+     - loads
+   * - u_regs.early_exit (CTRL[2])
+     - pclk
+     - presetn, to 0
+     - on a CTRL write
+   * - u_regs.early_exit_hold
+     - pclk, a spare's leaf by the register file
+     - none, like cfg_hold
+     - at a round's start, with cfg_hold
+   * - u_config.early_exit_copy
+     - clk, a spare's leaf on the pass bay tap
+     - rst_n, to 0
+     - on the synchronized request, with the ``*_copy`` registers
+   * - u_result.early_exit_q
+     - clk, a spare's leaf on the pass bay tap
+     - rst_n, to 0
+     - at a block's start, with the rest of the block's configuration
+   * - u_engine.u_assign.mask_unchanged
+     - clk, the leaf of a spare beside the mask register, on the pass bay tap
+     - rst_n, to 0
+     - every cycle: ``mask_d == mask_q``
+   * - u_engine.u_pass.exit_check
+     - clk, the leaf of a spare beside the pass counter, on the pass bay tap
+     - rst_n, to 0
+     - every cycle: a load at the end of a pass that was not the last, with the bit set
+
+All six are plain flops with a load enable where they need one, so each takes a spare scan flop already in a chain: two of the four pclk spares by the register file and four of the eight clk spares in the pass bay.
+The clk copy and the block's flop belong to u_config and u_result, in the control and result bays, but take pass bay spares, since there are no others.
+Their inputs then cross the strip: the copy's enable and the holding flop's output from the control bay, and start_q and the copy from the result bay.
+Each of these paths has a whole clk cycle (the crossing from the holding flop is held to 7.407 ns like cfg_hold's, and the revision's sign-off configuration must list it as a qualified crossing), so the distance costs only buffers.
+
+The spares were placed before clock tree synthesis on the clock root, so the tree builder hung the clk spares on the pass bay's tap with the bay's other free registers, and the clock tree is now frozen.
+None of them sits under the mask register's gated branch, which is built 0.3 ns late as useful skew (Clock trees).
+At slow in run 012 the spares beside the mask register are clocked at 3.085 ns and the mask register at 3.390 ns, so the flag flop captures about 0.3 ns before the mask register.
+
+Besides the new ports, the nets that change are ``next_pass`` and ``finish`` of u_engine.u_pass, bit 2 of the CTRL read data, and the CTRL write, which now also loads bit 2.
+The estimate is about 100 cells: 64 XNOR gates and about 21 reduction gates for the flag, the six flops, and about ten gates for their enables and the pass counter's terms.
+
+- The flag's input is the mask update path up to ``mask_d``, then 64 XNOR gates and a reduction tree, an estimated 1.3 ns at slow. Each ``mask_d`` net gains one gate load.
+  Against the 2 ns that the base keeps on the mask update path, and with the flag flop capturing 0.3 ns early, the flag path keeps 2.0 - 1.3 - 0.3 = 0.4 ns at slow. On run 012 (mask update path +2.289 ns on sign-off's parasitics) it would keep about 0.7 ns.
+  The margin is thin, so the ECO run's slack for this path is recorded with the others (Layout of the revisions).
+- ``exit_check`` and the new terms of ``next_pass`` and ``finish`` run from flops through two or three gates, off the mask path. ``finish`` already reaches the sequencer from the pass bay in the base.
+
+The revision's testbench adds ``test=exit`` and ``test=exitcross``, and ``test=apb`` checks that CTRL bit 2 reads back as written.
+``test=exit`` runs these phases with the bit set unless noted:
+
+- the workload, then blocks that stop after one, two or all passes with PASSES 3 and 2, and the same kinds with the bit cleared again;
+- PASSES 0 and 1, where every block runs one pass;
+- blocks in an order that puts the mask left by one block in front of the next one's pass 1 compare, with the default mask 0x0707070707070707 (D): a block that starts from D after a block that ended on D, and a copy of a two-pass block right after it, whose pass 1 gives the final mask of the block before;
+- rst_n alone in the cycle after a pass 1 load, while ``exit_check`` is high, and then a block offered from the first cycle after rst_n ends, whose pass 1 gives 0x0F0F0F0F0F0F0F0F (the final mask before the reset and the reset value of the default mask) and which must still run two passes.
+
+``test=exitcross`` sets the bit 16 cycles after a block starts, so that the next block must be the first with it, and then runs 40 blocks each while presetn is held, asserted at a random point of the handshake, which must all keep the bit.
+It then clears and sets the bit again with the engine idle, releasing a block's last beat inside the copy's window (that block or the next may be the first changed) and 30 cycles after the write (that block must be the first), as the revision's interface note states (Configuration and counters across clocks).
+
+Each part was seen to fail on a wrong RTL:
+
+- the holding flop reset by presetn, or the clk copy read from CTRL directly (5 of the 40 presetn blocks lose the bit);
+- pass 1's new mask compared with the previous block's final mask, through a register that only the end-of-pass loads write, reset to 0x0F0F0F0F0F0F0F0F (ordered blocks and the first block after rst_n run a pass too few or too many);
+- ``exit_check`` also set by the load at setup (the block after one that ended on D ends in its preamble, and the engine stalls);
+- ``exit_check`` gated by PASSES instead of ``final_pass`` (with PASSES 0 a block gives a second, spurious result);
+- the engine reading the bit from the copy instead of the block's own flop (the block in progress changes), and the copy lagging one round (the block released 30 cycles after the write keeps the old value).
+
+Bench figures of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``test=workload`` (66 blocks, three passes, streams always valid, out_ready high) and, for the bit set, phase 1 of ``test=exit`` on the same blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - cycles per block
+     - worst latency
+     - mean latency
+   * - base, ECO A
+     - 124
+     - 131
+     -
+   * - ECO B, EARLY_EXIT 0
+     - 124
+     - 131
+     - 130.9
+   * - ECO B, EARLY_EXIT 1
+     - 117.3
+     - 137
+     - 98.0
+
+With the bit set, 56 of the 66 blocks stop after two passes and 10 run three, which take six cycles more.
+The mean latency falls by 33 cycles, but throughput gains only 7 cycles a block, because the loader then binds: it writes the 76 beats of the next window only while the engine is not reading the window banks.
+
+Layout of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares that each revision takes, their places, and the routed slack of the changed paths are added here from the ECO runs on the routed base.
+
 Cycle budget
 ------------
 
@@ -323,7 +469,7 @@ This is kept as useful skew: it adds to the read path, which binds (about 1.3 ns
 The mask register's branch is balanced 0.3 ns past the others.
 The winner registers sit in the deepest gated subtrees, whose leaves reach 0.33 ns past their branch mean, and the mask update path must keep 2 ns for the ECOs.
 The mask register's own paths out have 1.4 ns to spare at slow.
-A register added by an ECO to extend the mask update (ECO B's flag) takes its clock from a leaf of this branch, or loses the 0.3 ns.
+ECO B's flag flop extends the mask update path, but it is a spare on the pass bay's tap and captures 0.3 ns before the mask register, which its budget allows for (Designed in for the ECOs).
 
 RTL freeze
 ----------
