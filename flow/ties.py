@@ -32,6 +32,30 @@ def tie_driver(net):
     return None
 
 
+# An SRAM pin takes its tie from a cell beside it, just outside the macro's edge, shared only with
+# neighbouring pins of the same macro, so that no constant runs along or across a macro.
+def load_point(iterm):
+    inst = iterm.getInst()
+    if not inst.getMaster().isBlock():
+        return inst.getLocation()
+    pin = iterm.getBBox()
+    return (pin.xMin() + pin.xMax()) // 2, (pin.yMin() + pin.yMax()) // 2
+
+
+def outside(point, inst, master):
+    box = inst.getBBox()
+    x, y = point
+    gaps = {"bottom": y - box.yMin(), "top": box.yMax() - y, "left": x - box.xMin(), "right": box.xMax() - x}
+    side = min(gaps, key=gaps.get)
+    if side == "bottom":
+        return x - master.getWidth() // 2, box.yMin() - master.getHeight()
+    if side == "top":
+        return x - master.getWidth() // 2, box.yMax()
+    if side == "left":
+        return box.xMin() - master.getWidth(), y
+    return box.xMax(), y
+
+
 split = []
 for net in list(block.getNets()):
     if net.isDoNotTouch():
@@ -48,11 +72,12 @@ for net, tie, loads in split:
     # Loads are binned on a square grid and taken in order of height within each bin.
     bins = {}
     for iterm in loads:
-        x, y = iterm.getInst().getLocation()
-        bins.setdefault((x // bucket, y // bucket), []).append(iterm)
+        x, y = load_point(iterm)
+        macro = iterm.getInst().getName() if iterm.getInst().getMaster().isBlock() else ""
+        bins.setdefault((macro, x // bucket, y // bucket), []).append(iterm)
     groups = []
     for key in sorted(bins):
-        members = sorted(bins[key], key=lambda iterm: iterm.getInst().getLocation()[1])
+        members = sorted(bins[key], key=lambda iterm: (load_point(iterm)[1], load_point(iterm)[0]))
         groups += [members[index:index + fanout] for index in range(0, len(members), fanout)]
 
     # TIE CELLS
@@ -70,8 +95,11 @@ for net, tie, loads in split:
             for iterm in group:
                 iterm.disconnect()
                 iterm.connect(group_net)
-        points = [iterm.getInst().getLocation() for iterm in group]
-        cell.setLocation(sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+        points = [load_point(iterm) for iterm in group]
+        centre = sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
+        if group[0].getInst().getMaster().isBlock():
+            centre = outside(centre, group[0].getInst(), master)
+        cell.setLocation(*centre)
         cell.setPlacementStatus("PLACED")
         region = group[0].getInst().getGroup()
         if region is not None:
