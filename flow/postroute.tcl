@@ -60,6 +60,98 @@ repair_timing -setup -setup_margin [setting postroute setup_margin] -repair_tns 
 step "setup repair"
 repair_timing -hold -hold_margin [setting postroute hold_margin] -max_buffer_percent [setting postroute hold_buffer_percent]
 step "hold repair"
+
+# MENDING
+# repair_design leaves a few violations that it does not count: an SRAM input whose long wire degrades
+# the slew after a driver that meets its own limit, an SRAM output over its 60 fF, and a repair buffer
+# that takes antenna diodes into its fan-out. Each gets a buffer of its own, built in the database: beside
+# the load pin for a slew at an input, and beside the driver otherwise, taking all loads for a slew or
+# capacitance and the farther ones for a fan-out.
+proc violators {} {
+    set file_name $::reports/postroute_mend.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
+    set file [open $file_name]
+    set lines [split [read $file] \n]
+    close $file
+    set found {}
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+            set kind $section
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$kind eq ""} {
+                error "postroute: violation outside a section in $file_name: $line"
+            }
+            lappend found [list $kind [lindex $line 0]]
+        }
+    }
+    return $found
+}
+
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc mend_buffer {net loads point} {
+    set name mend_[incr ::mended]
+    set master [[ord::get_db] findMaster [setting postroute mend_buffer]]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign $point x y
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
+set mended 0
+set fanout_limit [setting postroute fanout_limit]
+set kinds {}
+foreach violation [violators] {
+    lassign $violation kind pin_name
+    dict lappend kinds $pin_name $kind
+}
+dict for {pin_name pin_kinds} $kinds {
+    set pins [get_pins -quiet $pin_name]
+    if {![llength $pins]} {
+        puts "postroute: [join $pin_kinds /] violation on $pin_name, which is no instance pin, left to repair"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+        mend_buffer $net [list $iterm] [pin_point $iterm]
+        continue
+    }
+    set driver_point [pin_point $iterm]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lassign [pin_point $load] x y
+            lappend loads [list [expr {abs($x - [lindex $driver_point 0]) + abs($y - [lindex $driver_point 1])}] $load]
+        }
+    }
+    set loads [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
+    if {$pin_kinds ne "fanout"} {
+        mend_buffer $net $loads $driver_point
+        continue
+    }
+    set farther [lrange $loads [expr {$fanout_limit / 2}] end]
+    for {set first 0} {$first < [llength $farther]} {incr first $fanout_limit} {
+        mend_buffer $net [lrange $farther $first [expr {$first + $fanout_limit - 1}]] $driver_point
+    }
+}
+puts "postroute: $mended buffers mend what repair left"
+step mending
+
 legalize_changed $original
 step legalization
 

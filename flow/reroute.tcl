@@ -213,6 +213,48 @@ proc antenna_nets {report} {
     return $names
 }
 
+# PINS WITHOUT ACCESS
+# On a routed database detailed_route can stop in pin access with DRT-1231 on a net that no edit touched.
+# The nets that the message names lose their wires and get guides too, and the route starts again.
+proc message_nets {message} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s(),]+} $message] {
+        set word [string trimright $word .:]
+        set net [$block findNet $word]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin]} {
+            set inst [$block findInst $inst_name]
+            if {$inst ne "NULL" && [$inst findITerm $pin] ne "NULL"} {
+                set net [[$inst findITerm $pin] getNet]
+            }
+        }
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return $nets
+}
+
+proc route_detailed {options layers} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route {*}$options} message]} {
+            return
+        }
+        set stuck [message_nets $message]
+        if {![string match *DRT-1231* $message] || ![dict size $stuck]} {
+            error $message
+        }
+        puts "reroute: DRT-1231 on [dict keys $stuck], which are routed again"
+        dict for {name net} $stuck {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            guide $net $layers
+        }
+    }
+    error "reroute: detailed_route still stops on pins without access after three attempts"
+}
+
 # ROUTING THE CHANGED NETS
 # The changed nets lose their wires and get guides, and the router keeps every other wire. It still
 # repeats pin access and its first passes over the whole block. Diodes go in where the new routes break
@@ -246,11 +288,11 @@ proc reroute {nets antennas_before prefix} {
     set reports $::build/reports
     set_routing_layers -signal [setting routing min_layer]-[setting routing max_layer]
     set options [list -output_drc $reports/${prefix}_drc.rpt -droute_end_iter [setting routing iterations] -verbose 1]
-    detailed_route {*}$options
+    route_detailed $options $layers
     for {set round 0} {$round < [setting routing antenna_rounds] && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -ratio_margin [setting routing antenna_margin]
         global_connect
-        detailed_route {*}$options
+        route_detailed $options $layers
     }
 
     # check_antennas keeps writing to the last report file it was given, so the list is read at once.
