@@ -26,13 +26,50 @@ step parasitics
 # FIGURES
 # The mask update path is counted at the period. Its tightened limit holds for repair only.
 set winners [get_cells [setting timing winner_registers]*]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set mask_pins [get_pins [setting timing mask_register]*/D]
 
-proc figures {name} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/postroute_${name}_electrical.txt
-    set file [open $::reports/postroute_${name}_electrical.txt]
-    set violations [regexp -all {\(VIOLATED\)} [read $file]]
+# Violations by kind and pin. Sign-off counts no antenna diode into a fan-out, so neither does this list.
+proc violators {file_name} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
+    set file [open $file_name]
+    set lines [split [read $file] \n]
     close $file
+    set found {}
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+            set kind $section
+            continue
+        }
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        if {$kind eq ""} {
+            error "postroute: violation outside a section in $file_name: $line"
+        }
+        set pin_name [lindex $line 0]
+        if {$kind eq "fanout" && [gate_fanout $pin_name] <= [lindex $line 1]} {
+            continue
+        }
+        lappend found [list $kind $pin_name]
+    }
+    return $found
+}
+
+proc gate_fanout {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set count 0
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ne $::diode} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc figures {name} {
+    set violations [llength [violators $::reports/postroute_${name}_electrical.txt]]
     set figures {}
     foreach corner {slow typical fast} {
         dict set figures setup_wns_$corner [worst max $corner]
@@ -63,30 +100,9 @@ step "hold repair"
 
 # MENDING
 # repair_design leaves a few violations that it does not count: an SRAM input whose long wire degrades
-# the slew after a driver that meets its own limit, an SRAM output over its 60 fF, and a repair buffer
-# that takes antenna diodes into its fan-out. Each gets a buffer of its own, built in the database: beside
-# the load pin for a slew at an input, and beside the driver otherwise, taking all loads for a slew or
-# capacitance and the farther ones for a fan-out.
-proc violators {} {
-    set file_name $::reports/postroute_mend.txt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
-    set file [open $file_name]
-    set lines [split [read $file] \n]
-    close $file
-    set found {}
-    set kind ""
-    foreach line $lines {
-        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
-            set kind $section
-        } elseif {[string match "*(VIOLATED)*" $line]} {
-            if {$kind eq ""} {
-                error "postroute: violation outside a section in $file_name: $line"
-            }
-            lappend found [list $kind [lindex $line 0]]
-        }
-    }
-    return $found
-}
+# the slew after a driver that meets its own limit, and an SRAM output over its 60 fF. Each gets a buffer
+# of its own, built in the database: beside the load pin for a slew at an input, and beside the driver
+# otherwise, taking all loads for a slew or capacitance and the farther ones for a fan-out.
 
 proc pin_point {iterm} {
     lassign [$iterm getAvgXY] found x y
@@ -115,7 +131,7 @@ proc mend_buffer {net loads point} {
 set mended 0
 set fanout_limit [setting postroute fanout_limit]
 set kinds {}
-foreach violation [violators] {
+foreach violation [violators $reports/postroute_mend.txt] {
     lassign $violation kind pin_name
     dict lappend kinds $pin_name $kind
 }
