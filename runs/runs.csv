@@ -14,3 +14,7 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 011,e04ba4b,"global route (trunk, slow mask path drivers buffered; detailed route stopped)",+0.070 (global-route estimate),0,+0.083,9,,833739,012-mask-path.rst
 012,e04ba4b,"routed, GDS, full sign-off OPEN (trunk, mask drivers, mask branch 0.3 ns late; flow of 5121cb7)",-0.071 (sign-off),-0.171,-0.036 (sign-off),17,0,834250,012-mask-path.rst
 013,e04ba4b,"timing repair trial on run 009's routed database (not used)",+0.104,0,-0.065,,0,,013-eco-trial.rst
+015,e04ba4b,"detailed route, stopped in the first antenna round (adjustments 0.65/0.5/0.15/0.15, buf_1 allowed)",-0.518 (global-route estimate),,,,,,015-layer-adjustments.rst
+016,e04ba4b,"detailed route, lost when the machine stopped (adjustments 0.65/0.5/0.15/0.15, flow of ed4331d)",-1.199 (global-route estimate),,,14,,,015-layer-adjustments.rst
+017,e04ba4b,"routed; repair on the routed database refused (adjustments 0.3/0.2/0/0, clean clone of 3b27f5c)",-0.012 (flow; scaled extraction),-0.012,+0.062,4,0,,017-route-time.rst
+018,e04ba4b,"routed; repair on the routed database refused twice on diode fan-out (adjustments 0.5/0.35/0/0, clean clone of 2e6c414)",+0.156 (flow; scaled extraction),0,+0.022,0,0,,017-route-time.rst
