@@ -18,3 +18,4 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 016,e04ba4b,"detailed route, lost when the machine stopped (adjustments 0.65/0.5/0.15/0.15, flow of ed4331d)",-1.199 (global-route estimate),,,14,,,015-layer-adjustments.rst
 017,e04ba4b,"routed; repair on the routed database refused (adjustments 0.3/0.2/0/0, clean clone of 3b27f5c)",-0.012 (flow; scaled extraction),-0.012,+0.062,4,0,,017-route-time.rst
 018,e04ba4b,"routed; repair on the routed database refused twice on diode fan-out (adjustments 0.5/0.35/0/0, clean clone of 2e6c414)",+0.156 (flow; scaled extraction),0,+0.022,0,0,,017-route-time.rst
+019,e04ba4b,"routed, GDS, views, full sign-off PASS (clean clone of 5315434, repair stage on at dccfda6)",+0.156 (sign-off),0,+0.022 (sign-off),0,0,874078,019-signoff.rst

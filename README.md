@@ -4,45 +4,48 @@ Feale-BBE is the boundary-block estimator of a 1080p120 frame-rate converter.
 For each 8x8 block that the motion estimator flags as straddling a motion edge, it returns a foreground vector, a background vector and a 64-bit pixel mask for the occlusion interpolator.
 It is one flat block, bbe (top module `bbe_top`), in IHP SG13G2 with eight single-port SRAMs, clocked at 135 MHz, with an APB register file on an asynchronous 50 MHz clock.
 
-![Routed layout with its clock wiring, run 012](runs/012-routed.png)
+![Routed layout with its clock wiring, run 019](runs/019-routed.png)
 
-The picture shows the routed design of run 012 with its clock wiring: the standing SRAMs in facing pairs around the control, even-line, pass, odd-line and result bays, from west to east, and the clock trunk at mid-height, which runs from the west pin to the pass bay and back out to every bay over the macros on Metal5.
-Signal wires and the supply grid are left out; the global-route congestion map is runs/012-congestion.png.
+The picture shows the routed design of run 019 with its clock wiring: the standing SRAMs in facing pairs around the control, even-line, pass, odd-line and result bays, from west to east, and the clock trunk at mid-height, which runs from the west pin to the pass bay and back out to every bay over the macros on Metal5.
+Signal wires and the supply grid are left out; the global-route congestion map is runs/019-congestion.png.
 
 ## Status
 
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
-The flow of 5121cb7 takes the design to GDS with the planned clock trunk and repair on the global routes (run 012), and the full sign-off run on it ends SIGNOFF OPEN (27 checks passed; slack and electrical open).
-Nothing is signed off: setup misses by 71 ps on 5 endpoints and hold by 36 ps on 3, and slew and capacitance fail; each stands in signoff/pending with its figure and cause.
-Sign-off figures below come from that run (`signoff run signoff/bbe.toml`, recorded in runs/signoff.csv), the bench figures from CI.
+Run 019 built the base from a clean clone of 5315434 with an empty build folder, and the repair stage and everything after it ran at dccfda6, which changed only that stage's fan-out count (runs/017-route-time.rst).
+Its sign-off run gives `SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, SRAM pins, correlation) pass on its final database (runs/019-signoff.rst). The base is signed off.
+ECO A and ECO B are being laid out on this base; their columns below hold the bench figures only until their sign-off runs are recorded.
 
-| target | specification | measured | commit, run |
-|---|---|---|---|
-| cycles per block, sustained | at most 160 | 124 | e04ba4b, bench `test=workload` |
-| latency, last window beat to result, three passes | at most 170 cycles | 131 | e04ba4b, bench `test=workload` |
-| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | -0.071 ns on 5 endpoints, the descriptor head into u_result (missed) | 5121cb7, run 012 sign-off |
-| hold at fast / typical / slow, routed | slack at least 0 | -0.036 / -0.017 ns on 3 SRAM data inputs (missed) / met | 5121cb7, run 012 sign-off |
-| mask update path setup at slow | at least 2 ns | +2.289 ns on sign-off's parasitics (+2.512 on the flow's) | 5121cb7, run 012 |
-| port registers from the mean clock arrival | within 500 ps | +84 ps slow, +32 ps fast | 5121cb7, run 012, `scripts/clock_skew.py` |
-| clk insertion delay at slow, all registers | (plan: matched bays) | 2.94 to 3.44 ns; port registers 3.06 to 3.17 ns; SRAM clock pins 0.40 to 0.83 ns ahead of the register mean | 5121cb7, run 012, `scripts/clock_skew.py` |
-| clock slew | at most 150 ps at typical | met | 5121cb7, run 012 sign-off |
-| outline | 4:1 at 46% | die 3,361.68 x 840.42 um, core 217 rows, 46.22% at start, 53.7% routed | e04ba4b frozen; run 012 |
-| DRC, LVS, router markers | none | none | 5121cb7, run 012 sign-off |
-| antenna | none | none | 5121cb7, run 012 sign-off |
-| slew, capacitance, fanout | Liberty limits | 13 slew and 32 capacitance misses at slow (missed); worst the constant SRAM address bit 7 nets at 1.84 ns | 5121cb7, run 012 sign-off |
-| equivalence with the synthesized netlist and with the RTL, gate-level simulation, crossings, structure | pass | pass | 5121cb7, run 012 sign-off |
-| power, static IR drop | IR drop at most 3% | 67.6 mW; IR drop 0.10% on VDD and 0.06% on VSS, fed over all 200 TopMetal1 pin shapes of each net | 5121cb7, run 012 sign-off |
-| cells | at most 62,000 (specification's size ceiling) | 22,985 at synthesis (LANES = 16), 33,162 routed without fill; the size check passes | e04ba4b; run 012 |
-| scan | 8 chains on clk, 1 on pclk | 8 x 826 and 1 x 323 flops; every chain shifts its length through the final netlist | 5121cb7, run 012, `scripts/scan_shift.py` |
-| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | 5121cb7, run 012, `scripts/four_state.py` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | e04ba4b, `signoff --only mutants` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | e04ba4b, `signoff --only coverage` |
+| target | specification | base, run 019 | ECO A | ECO B | commit, run |
+|---|---|---|---|---|---|
+| cycles per block, sustained | at most 160 | 124 | 124 | 124 (bit 2 clear), 117.3 (set) | e04ba4b and eco/, bench `test=workload`, `test=exit` |
+| latency, last window beat to result | at most 170 cycles | 131 | 131 | 131 (clear), 137 worst and 98.0 mean (set) | same |
+| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | open | open | sign-off of each revision |
+| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | open | open | sign-off |
+| mask update path setup at slow | at least 2 ns | +2.399 ns | open | open | final stage on sign-off's corner parasitics |
+| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | open | open | `scripts/sram_pins.py` on sign-off's tables |
+| port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched | clock tree untouched | `scripts/clock_skew.py` |
+| clock slew | at most 150 ps at typical | met | met | met | sign-off |
+| slew, capacitance, fanout | Liberty limits | no miss at any corner | open | open | sign-off |
+| DRC, LVS, antenna, router markers | none | none | open | open | sign-off |
+| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | against the patched RTL: open | against the patched RTL: open | sign-off |
+| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | open | open | sign-off |
+| cells added or moved by the ECO | at most 400 | | open | open | ECO stage, sign-off goal |
+| outline | 4:1 at 46% | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept | e04ba4b frozen |
+| cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 33,867 routed | | | run 019 |
+| scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | | | `scripts/scan_shift.py` |
+| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | | | `scripts/four_state.py` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | | | e04ba4b, `signoff --only mutants` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | | | e04ba4b, `signoff --only coverage` |
+
+The size check passes: the specification's 31,000 cells was a first estimate, which the plan corrects to about 23,000 (plan, Size and outline).
+
+Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt.
+The worst setup path runs from the engine sequencer's word select in the control bay to the accumulator in the pass bay, 1.4 mm, and the worst hold endpoint is an SRAM data input of u_bank_w2.
 
 Open items:
-- Timing closure on the routed database: the 5 setup endpoints (a 2.9 mm crossing that repair sized on nominal capacitance, while sign-off counts 12% more at slow), the 3 hold endpoints on u_bank_w2's data inputs, and the slew and capacitance misses. The timing repair on the routed database (`make eco`) routes its changes clean but has not yet produced a database without new antenna or hold misses (run 013).
-- The constant address bit 7 of four SRAMs is driven by a mux2_1 whose inputs are both tied low, over long nets; repair does not count them.
-- Detailed routing spends about 40 minutes in one worker of its fourth iteration (runs 009 and 012).
-- About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros.
+- ECO A and ECO B: layout on the base of run 019 and their sign-off runs.
+- About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
   - 93, the loader's pin-register relation bit stuck at 1: a window that the age rule will discard then waits for the engine's last 8 cycles, which moves win_ready by a few cycles but no result, order or count. The specification gives no cycle for the age decision.
   - 98 and 103, the vector line's read-capture enable: the line data is used only in the setup cycle after a block's start, and that capture happens with and without the mutant.
@@ -77,8 +80,8 @@ The test command, which CI runs:
 
 It runs the model's self-test, `signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement and repair (`make report image`), sign-off's early checks on the placed database and `scripts/check_floorplan.py`.
 
-`make gds` builds the routed database and GDS in `build/bbe` (about three hours, most of it in detailed routing and its antenna rounds), and `make signoff` builds them and runs the whole sign-off and the project's checks (scan shift, four-state reset simulation, port-register clock skew).
-`make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model for each corner, the LEF abstract and the functional SDC; netlist, DEF, SPEF and GDS are the final stage's), `make image-routed` the routed picture and `make congestion` the global-route congestion map.
-`make eco` runs the timing repair on the routed database, which is still on trial (run 013).
+`make gds` builds the routed database and GDS in `build/bbe` (95 minutes on 4 and 6 threads in run 019, half of it in detailed routing and a further 28 minutes in the repair on the routed database), and `make signoff` builds them and runs the whole sign-off and the project's checks (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off; about 35 minutes more).
+`make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model and SPEF for each corner, the LEF abstract, netlist, GDS and an SDC for each mode), `make image-routed` the routed picture and `make congestion` the global-route congestion map.
+`scripts/sram_pins.py` lists sign-off's worst setup and hold at the SRAM input pins by mode and corner, and `scripts/views_check.tcl` times the views alone.
 Other targets: `make synth`, `make place`, `make report` (placed timing in `build/bbe/reports/`), `make image`.
 `THREADS` sets the thread count (4 by default); the clock tree and routing stages use `ROUTE_THREADS` (6), and runs repeat exactly only at the same counts.
