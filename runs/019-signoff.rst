@@ -94,3 +94,10 @@ electrical              13 slew and 32 capacitance misses at slow, and more    n
                         at typical and fast
 mask update path        +2.289 ns                                             +2.399 ns
 ======================  ====================================================  ==============
+
+Release run
+-----------
+
+``signoff run signoff/bbe.toml --release`` on the same database (its own output folder)::
+
+    SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
