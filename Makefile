@@ -163,28 +163,36 @@ image-routed: final
 include $(wildcard eco/*.mk)
 
 # SIGN-OFF
-# The whole run, from a clean checkout to GDS, then the sign-off command and the project's own checks on
-# the final database. Each check runs even when another fails. Pass SIGNOFF_FLAGS=--record to renew
-# runs/signoff.csv.
+# The whole run, from a clean checkout to GDS and both ECO revisions, then for each revision the sign-off
+# command and the project's own checks on its final database. Each check runs even when another fails.
+# Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The ECO revisions keep the base's scan chains.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT ?= build/signoff/bbe
 SIGNOFF_CORES ?= 8
+SIGNOFF_REVISIONS = bbe:$(BUILD) bbe_eco_a:$(eco_a_build) bbe_eco_b:$(eco_b_build)
 
 # The skew check reads sign-off's own extraction, under the names that it expects.
-SIGNOFF_PARASITICS = $(SIGNOFF_OUT)/parasitics
-
+# An ECO revision that cannot be built leaves its sign-off without files, which fails it, and the base is
+# still signed off.
 signoff: flow
 	status=0; \
-	signoff run signoff/bbe.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(ODB) scripts/check_floorplan.py $(BUILD)/6_final.odb || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/6_final.odb --chains $(BUILD)/scan_chains.json || status=1; \
-	$(PYTHON) scripts/four_state.py $(BUILD)/6_final.v || status=1; \
-	mkdir -p $(BUILD)/spef; \
-	ln -sf $(abspath $(SIGNOFF_PARASITICS))/slow_1p08V_125C.spef $(BUILD)/spef/slow.spef; \
-	ln -sf $(abspath $(SIGNOFF_PARASITICS))/fast_1p32V_m40C.spef $(BUILD)/spef/fast.spef; \
-	$(PYTHON) scripts/clock_skew.py $(BUILD)/6_final.odb --spef $(BUILD)/spef || status=1; \
-	$(PYTHON) scripts/correlation.py $(BUILD)/reports/final_endpoints.tsv $(SIGNOFF_OUT)/timing/func \
-	    --out $(BUILD)/reports/correlation.txt || status=1; \
+	$(MAKE) eco-a-layout || status=1; \
+	$(MAKE) eco-b-layout || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    name=$${revision%%:*}; folder=$${revision#*:}; out=build/signoff/$$name; work=build/scripts/$$name; \
+	    echo "== $$name"; \
+	    signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	    $(ODB) scripts/check_floorplan.py $$folder/6_final.odb || status=1; \
+	    $(PYTHON) scripts/scan_shift.py $$folder/6_final.odb --chains $(BUILD)/scan_chains.json \
+	        --work $$work/scan_shift || status=1; \
+	    $(PYTHON) scripts/four_state.py $$folder/6_final.v --work $$work/four_state || status=1; \
+	    mkdir -p $$folder/spef; \
+	    ln -sf $(CURDIR)/$$out/parasitics/slow_1p08V_125C.spef $$folder/spef/slow.spef; \
+	    ln -sf $(CURDIR)/$$out/parasitics/fast_1p32V_m40C.spef $$folder/spef/fast.spef; \
+	    $(PYTHON) scripts/clock_skew.py $$folder/6_final.odb --spef $$folder/spef --work $$work/clock_skew || status=1; \
+	    $(PYTHON) scripts/correlation.py $$folder/reports/final_endpoints.tsv $$out/timing/func \
+	        --out $$folder/reports/correlation.txt || status=1; \
+	    $(PYTHON) scripts/sram_pins.py $$out/timing --out $$folder/reports/sram_pins.txt || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: signoff

@@ -344,7 +344,38 @@ The mean latency falls by 33 cycles, but throughput gains only 7 cycles a block,
 Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The spares that each revision takes, their places, and the routed slack of the changed paths are added here from the ECO runs on the routed base.
+Both revisions were laid out on the final database of run 019 (the same database, bit for bit, as run 018's, on which the scripts were developed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO A
+     - ECO B
+   * - changed register inputs
+     - 64 (mask_q)
+     - flag, clk copy, holding flop and pass control (plan above)
+   * - cells added / moved / removed
+     - 64 / 0 / 257 (sign-off's count of added cells; the old tie logic of the 64 comparators is removed)
+     - 181 added and 3 resized before routing, 16 removed
+   * - spare cells used
+     - none; new cells beside their loads
+     - not reported, since the run did not finish
+   * - nets routed again
+     - 548, in 40 minutes with one antenna round
+     - 482, not converged (12 violations left when the session ended)
+   * - mask update path at slow
+     - +2.381 ns
+     - -0.840 ns before repair on the flag path; not routed
+   * - worst setup at slow / hold at fast
+     - +0.153 / +0.022 ns (sign-off)
+     - not routed
+   * - sign-off
+     - every check passes; the first run failed only on the missing row in runs/signoff.csv
+     - not run
+
+ECO A's script took no spare gate: it removed the base's tie-rule gates and placed the patched netlist's comparators as new cells beside their loads. Why no spare was taken was not examined.
+ECO B's flag path was over a clock period before repair, and its changed nets did not route clean in the time the run had, so the revision is not signed off.
 
 Cycle budget
 ------------

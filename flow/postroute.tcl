@@ -26,47 +26,7 @@ step parasitics
 # FIGURES
 # The mask update path is counted at the period. Its tightened limit holds for repair only.
 set winners [get_cells [setting timing winner_registers]*]
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set mask_pins [get_pins [setting timing mask_register]*/D]
-
-# Violations by kind and pin. Sign-off counts no antenna diode into a fan-out, so neither does this list.
-proc violators {file_name} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
-    set file [open $file_name]
-    set lines [split [read $file] \n]
-    close $file
-    set found {}
-    set kind ""
-    foreach line $lines {
-        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
-            set kind $section
-            continue
-        }
-        if {![string match "*(VIOLATED)*" $line]} {
-            continue
-        }
-        if {$kind eq ""} {
-            error "postroute: violation outside a section in $file_name: $line"
-        }
-        set pin_name [lindex $line 0]
-        if {$kind eq "fanout" && [gate_fanout $pin_name] <= [lindex $line 1]} {
-            continue
-        }
-        lappend found [list $kind $pin_name]
-    }
-    return $found
-}
-
-proc gate_fanout {pin_name} {
-    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-    set count 0
-    foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && [[$load getInst] getMaster] ne $::diode} {
-            incr count
-        }
-    }
-    return $count
-}
 
 proc figures {name} {
     set violations [llength [violators $::reports/postroute_${name}_electrical.txt]]

@@ -213,6 +213,46 @@ proc antenna_nets {report} {
     return $names
 }
 
+# ELECTRICAL LIMITS
+# Violations by kind and pin. Sign-off counts no antenna diode into a fan-out, so neither does this list.
+proc violators {file_name} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
+    set file [open $file_name]
+    set lines [split [read $file] \n]
+    close $file
+    set found {}
+    set kind ""
+    foreach line $lines {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+            set kind $section
+            continue
+        }
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        if {$kind eq ""} {
+            error "violation outside a section in $file_name: $line"
+        }
+        set pin_name [lindex $line 0]
+        if {$kind eq "fanout" && [gate_fanout $pin_name] <= [lindex $line 1]} {
+            continue
+        }
+        lappend found [list $kind $pin_name]
+    }
+    return $found
+}
+
+proc gate_fanout {pin_name} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set count 0
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # PINS WITHOUT ACCESS
 # On a routed database detailed_route can stop in pin access with DRT-1231 on a net that no edit touched.
 # The nets that the message names lose their wires and get guides too, and the route starts again.

@@ -1,0 +1,106 @@
+include = "signoff/bbe.limits.toml"
+design = "build/eco_b/src/design.json"
+patience = 4
+
+[files]
+synth = "build/eco_b/synth.v"
+odb = "build/eco_b/6_final.odb"
+gds = "build/eco_b/6_final.gds"
+
+# The revision is a change of the routed base: the clock tree, the ports and the outline stay as built.
+[frozen]
+start = "build/bbe/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "A functional ECO on the routed base, on spare flops that already hang on clock leaves and in scan chains."
+
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+# The copy beside the standard cells states A_DOUT max_capacitance in farads in a library counted in pF.
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# The copy beside the standard cells states A_DOUT max_capacitance in farads in a library counted in pF.
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# The copy beside the standard cells states A_DOUT max_capacitance in farads in a library counted in pF.
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bbe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbe_shift.sdc"]
+
+# Scan ports are timed like the estimator stream in func mode (they are static there), and every port
+# gets a fifth of the 50 ns shift period each way in shift mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "Registers are 32-bit words at byte addresses, and the register file ignores apb_addr[1:0] (interface note, Registers)."
+
+# CROSSINGS
+# Configuration and counters cross between clk and pclk by one four-phase handshake (interface note,
+# Configuration and counters across clocks).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_ack", "u_regs.cfg_req"]
+reason = "Handshake request and acknowledge, each into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_hold"]
+to = ["u_config.clear_copy", "u_config.clip_copy", "u_config.mask_copy", "u_config.passes_copy"]
+reason = "The pclk holding register loads only between rounds; the clk copy loads on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_hold"]
+to = ["u_regs.blocks", "u_regs.desc_drops", "u_regs.win_drops"]
+reason = "The clk status holding register is stable while a round is open; the pclk counters load on the synchronized acknowledge."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.first_stage", "u_clk_reset.second_stage"]
+reason = "Asynchronous assertion, release through the clk reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.first_stage", "u_pclk_reset.second_stage"]
+reason = "Asynchronous assertion, release through the pclk reset synchronizer."
+
+# The early exit bit crosses like the rest of the configuration, from its own pclk holding flop.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.early_exit_hold"]
+to = ["u_config.early_exit_copy"]
+reason = "The pclk holding flop of the early exit bit loads only at a round start, with cfg_hold; the clk copy loads on the synchronized request."

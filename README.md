@@ -14,23 +14,23 @@ Signal wires and the supply grid are left out; the global-route congestion map i
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
 Run 019 built the base from a clean clone of 5315434 with an empty build folder, and the repair stage and everything after it ran at dccfda6, which changed only that stage's fan-out count (runs/017-route-time.rst).
 Its sign-off run gives `SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, SRAM pins, correlation) pass on its final database (runs/019-signoff.rst). The base is signed off.
-ECO A and ECO B are being laid out on this base; their columns below hold the bench figures only until their sign-off runs are recorded.
+ECO A was laid out on this base's final database by `make eco-a-layout` (64 cells added, none moved, clock tree, ports, pins and outline unchanged) and its sign-off run passed every check but record, which asked for the revision's first row in runs/signoff.csv; a run with --record was started to write it, and its verdict is not part of this commit. ECO B is not signed off: its routing of the changed nets had not converged (12 router violations left, still in the detailed router's later iterations) when this commit was made, so it has no routed database and no sign-off run.
 
 | target | specification | base, run 019 | ECO A | ECO B | commit, run |
 |---|---|---|---|---|---|
 | cycles per block, sustained | at most 160 | 124 | 124 | 124 (bit 2 clear), 117.3 (set) | e04ba4b and eco/, bench `test=workload`, `test=exit` |
 | latency, last window beat to result | at most 170 cycles | 131 | 131 | 131 (clear), 137 worst and 98.0 mean (set) | same |
-| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | open | open | sign-off of each revision |
-| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | open | open | sign-off |
-| mask update path setup at slow | at least 2 ns | +2.399 ns | open | open | final stage on sign-off's corner parasitics |
-| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | open | open | `scripts/sram_pins.py` on sign-off's tables |
+| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | +0.153 ns | not routed | sign-off of each revision |
+| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | not routed | sign-off |
+| mask update path setup at slow | at least 2 ns | +2.399 ns | +2.381 ns | not routed | final stage on sign-off's corner parasitics |
+| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | met (sign-off slack) | not routed | `scripts/sram_pins.py` on sign-off's tables |
 | port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched | clock tree untouched | `scripts/clock_skew.py` |
 | clock slew | at most 150 ps at typical | met | met | met | sign-off |
-| slew, capacitance, fanout | Liberty limits | no miss at any corner | open | open | sign-off |
-| DRC, LVS, antenna, router markers | none | none | open | open | sign-off |
-| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | against the patched RTL: open | against the patched RTL: open | sign-off |
-| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | open | open | sign-off |
-| cells added or moved by the ECO | at most 400 | | open | open | ECO stage, sign-off goal |
+| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | not routed | sign-off |
+| DRC, LVS, antenna, router markers | none | none | none | not routed | sign-off |
+| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | not run | sign-off |
+| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW; 0.09% | not run | sign-off |
+| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 181 added, 3 resized before routing | ECO stage, sign-off goal |
 | outline | 4:1 at 46% | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept | e04ba4b frozen |
 | cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 33,867 routed | | | run 019 |
 | scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | | | `scripts/scan_shift.py` |
@@ -44,7 +44,9 @@ Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final
 The worst setup path runs from the engine sequencer's word select in the control bay to the accumulator in the pass bay, 1.4 mm, and the worst hold endpoint is an SRAM data input of u_bank_w2.
 
 Open items:
-- ECO A and ECO B: layout on the base of run 019 and their sign-off runs.
+- ECO B: the routing of its 482 changed nets on the base had 12 violations left and was still running; no routed database, no sign-off run. Before repair its flag path read -0.840 ns at slow, and repair added 181 cells.
+- ECO A's sign-off run with --record (runs/signoff.csv row for bbe_eco_a) was still running at this commit; its first run failed only on the missing row.
+- `make signoff` now builds both ECO revisions after the base; the whole run (base, both ECOs, three sign-off runs) has not been run in one piece from a clean checkout.
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
   - 93, the loader's pin-register relation bit stuck at 1: a window that the age rule will discard then waits for the engine's last 8 cycles, which moves win_ready by a few cycles but no result, order or count. The specification gives no cycle for the age decision.
