@@ -371,7 +371,7 @@ Both revisions were laid out on the final database of run 019 (the same database
      - +0.153 / +0.022 ns (sign-off)
      - not routed
    * - sign-off
-     - every check passes; the first run failed only on the missing row in runs/signoff.csv
+     - SIGNOFF PASS (run with --record; an earlier run failed only on the missing row in runs/signoff.csv)
      - not run
 
 ECO A's script took no spare gate: it removed the base's tie-rule gates and placed the patched netlist's comparators as new cells beside their loads. Why no spare was taken was not examined.

@@ -14,3 +14,19 @@ bbe,setup_slack_ns,0.156375
 bbe,synth_cells,22505
 bbe,timed_endpoints,31101
 bbe,wire_length_um,3.75352e+06
+bbe_eco_a,bench_cycles_per_block,124
+bbe_eco_a,bench_latency_cycles,131
+bbe_eco_a,cell_area_um2,872113
+bbe_eco_a,core_area_um2,2.74072e+06
+bbe_eco_a,die_area_um2,2.82522e+06
+bbe_eco_a,eco_cells,64
+bbe_eco_a,excepted_endpoints,2618
+bbe_eco_a,exceptions,10
+bbe_eco_a,hold_slack_ns,0.021565
+bbe_eco_a,max_delays_ns,7.407
+bbe_eco_a,period_ns,7.407
+bbe_eco_a,power_mw,68.0823
+bbe_eco_a,setup_slack_ns,0.152708
+bbe_eco_a,synth_cells,21874
+bbe_eco_a,timed_endpoints,31101
+bbe_eco_a,wire_length_um,3.74866e+06

@@ -14,7 +14,7 @@ Signal wires and the supply grid are left out; the global-route congestion map i
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
 Run 019 built the base from a clean clone of 5315434 with an empty build folder, and the repair stage and everything after it ran at dccfda6, which changed only that stage's fan-out count (runs/017-route-time.rst).
 Its sign-off run gives `SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, SRAM pins, correlation) pass on its final database (runs/019-signoff.rst). The base is signed off.
-ECO A was laid out on this base's final database by `make eco-a-layout` (64 cells added, none moved, clock tree, ports, pins and outline unchanged) and its sign-off run passed every check but record, which asked for the revision's first row in runs/signoff.csv; a run with --record was started to write it, and its verdict is not part of this commit. ECO B is not signed off: its routing of the changed nets had not converged (12 router violations left, still in the detailed router's later iterations) when this commit was made, so it has no routed database and no sign-off run.
+ECO A was laid out on this base's final database by `make eco-a-layout` (64 cells added, none moved, clock tree, ports, pins and outline unchanged) and its sign-off run with --record gives `SIGNOFF PASS bbe_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record` (an earlier run without a row in runs/signoff.csv failed only on record). ECO A is signed off; its release run (--release) was not run. ECO B is not signed off: its routing of the changed nets had not converged (12 router violations left, still in the detailed router's later iterations) when this commit was made, so it has no routed database and no sign-off run.
 
 | target | specification | base, run 019 | ECO A | ECO B | commit, run |
 |---|---|---|---|---|---|
@@ -45,7 +45,7 @@ The worst setup path runs from the engine sequencer's word select in the control
 
 Open items:
 - ECO B: the routing of its 482 changed nets on the base had 12 violations left and was still running; no routed database, no sign-off run. Before repair its flag path read -0.840 ns at slow, and repair added 181 cells.
-- ECO A's sign-off run with --record (runs/signoff.csv row for bbe_eco_a) was still running at this commit; its first run failed only on the missing row.
+- ECO A's views (`make views BUILD=build/eco_a VIEWS_AFTER=`) were not built, and its release run was not run.
 - `make signoff` now builds both ECO revisions after the base; the whole run (base, both ECOs, three sign-off runs) has not been run in one piece from a clean checkout.
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
