@@ -166,36 +166,43 @@ include $(wildcard eco/*.mk)
 # The whole run, from a clean checkout to GDS and both ECO revisions, then for each revision the sign-off
 # command and the project's own checks on its final database. Each check runs even when another fails.
 # Pass SIGNOFF_FLAGS=--record to renew runs/signoff.csv. The ECO revisions keep the base's scan chains.
+# Once the base is built, the three revisions go side by side: the base's sign-off while both ECOs are
+# laid out, each ECO's sign-off once its layout is done.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
-SIGNOFF_REVISIONS = bbe:$(BUILD) bbe_eco_a:$(eco_a_build) bbe_eco_b:$(eco_b_build)
+SIGNOFF_REVISIONS = bbe bbe_eco_a bbe_eco_b
+revision_folder_bbe = $(BUILD)
+revision_folder_bbe_eco_a = $(eco_a_build)
+revision_folder_bbe_eco_b = $(eco_b_build)
+revision_layout_bbe_eco_a = eco-a-layout
+revision_layout_bbe_eco_b = eco-b-layout
+
+signoff: flow
+	$(MAKE) -k -j 3 $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 # The skew check reads sign-off's own extraction, under the names that it expects.
-# An ECO revision that cannot be built leaves its sign-off without files, which fails it, and the base is
-# still signed off.
-signoff: flow
+# An ECO revision that cannot be built leaves its sign-off without files, which fails it.
+$(addprefix signoff-,$(SIGNOFF_REVISIONS)): signoff-%:
 	status=0; \
-	$(MAKE) eco-a-layout || status=1; \
-	$(MAKE) eco-b-layout || status=1; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	    name=$${revision%%:*}; folder=$${revision#*:}; out=build/signoff/$$name; work=build/scripts/$$name; \
-	    echo "== $$name"; \
-	    signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	    $(ODB) scripts/check_floorplan.py $$folder/6_final.odb || status=1; \
-	    $(PYTHON) scripts/scan_shift.py $$folder/6_final.odb --chains $(BUILD)/scan_chains.json \
-	        --work $$work/scan_shift || status=1; \
-	    $(PYTHON) scripts/four_state.py $$folder/6_final.v --work $$work/four_state || status=1; \
-	    mkdir -p $$folder/spef; \
-	    ln -sf $(CURDIR)/$$out/parasitics/slow_1p08V_125C.spef $$folder/spef/slow.spef; \
-	    ln -sf $(CURDIR)/$$out/parasitics/fast_1p32V_m40C.spef $$folder/spef/fast.spef; \
-	    $(PYTHON) scripts/clock_skew.py $$folder/6_final.odb --spef $$folder/spef --work $$work/clock_skew || status=1; \
-	    $(PYTHON) scripts/correlation.py $$folder/reports/final_endpoints.tsv $$out/timing/func \
-	        --out $$folder/reports/correlation.txt || status=1; \
-	    $(PYTHON) scripts/sram_pins.py $$out/timing --out $$folder/reports/sram_pins.txt || status=1; \
-	done; \
+	$(if $(revision_layout_$*),$(MAKE) $(revision_layout_$*) || status=1;) \
+	name=$*; folder=$(revision_folder_$*); out=build/signoff/$$name; work=build/scripts/$$name; \
+	echo "== $$name"; \
+	signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(ODB) scripts/check_floorplan.py $$folder/6_final.odb || status=1; \
+	$(PYTHON) scripts/scan_shift.py $$folder/6_final.odb --chains $(BUILD)/scan_chains.json \
+	    --work $$work/scan_shift || status=1; \
+	$(PYTHON) scripts/four_state.py $$folder/6_final.v --work $$work/four_state || status=1; \
+	mkdir -p $$folder/spef; \
+	ln -sf $(CURDIR)/$$out/parasitics/slow_1p08V_125C.spef $$folder/spef/slow.spef; \
+	ln -sf $(CURDIR)/$$out/parasitics/fast_1p32V_m40C.spef $$folder/spef/fast.spef; \
+	$(PYTHON) scripts/clock_skew.py $$folder/6_final.odb --spef $$folder/spef --work $$work/clock_skew || status=1; \
+	$(PYTHON) scripts/correlation.py $$folder/reports/final_endpoints.tsv $$out/timing/func \
+	    --out $$folder/reports/correlation.txt || status=1; \
+	$(PYTHON) scripts/sram_pins.py $$out/timing --out $$folder/reports/sram_pins.txt || status=1; \
+	echo "== $$name: project checks and sign-off exit $$status"; \
 	exit $$status
 
-.PHONY: signoff
+.PHONY: signoff $(addprefix signoff-,$(SIGNOFF_REVISIONS))
 
 # CI
 # The flow through placement, sign-off's early checks on the placed database and the floorplan targets.

@@ -3,8 +3,10 @@
 # (eco-a-source, eco-b-source; ECO_SOURCE= takes the sources as they stand). The patched RTL is
 # synthesized by the base's own script and compared with the base netlist register by register, and the
 # changed cones are copied into a copy of the base database, on spare cells where they fit. Only the
-# touched nets are routed again. ECO_BASE_TARGET= leaves the base as it stands.
+# touched nets are routed again. ECO_BASE_TARGET= leaves the base as it stands. Both revisions may be
+# laid out side by side, with ECO_THREADS each.
 ECO_BASE ?= build/bbe
+ECO_THREADS ?= 4
 ECO_ROOT ?= build
 ECO_BASE_TARGET ?= final
 ECO_SOURCE ?= yes
@@ -38,7 +40,7 @@ eco-$(1)-patch: eco-$(1)-netlists
 # The revision's routed database takes the name of the base's postroute output, so that the base's own
 # final stage writes its views and reports.
 eco-$(1)-route: eco-$(1)-patch
-	$$(eco_$(1)_env) THREADS=$$(ROUTE_THREADS) $$(STAGE) eco_route --after eco_patch \
+	$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_route --after eco_patch \
 	    --inputs $(addprefix $(ECO_BASE)/,6_final.odb 6_final_slow.spef 6_final_fast.spef 6_final_typical.spef) \
 	    flow/eco_route.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
 	    --settings kit placement routing parasitics views timing eco --timeout 10800 \
@@ -53,10 +55,14 @@ eco-$(1)-gds: eco-$(1)-final
 	$$(eco_$(1)_env) $$(STAGE) gds --after final --inputs flow/gds.py $$(PY) --settings kit views \
 	    --outputs $$(eco_$(1)_build)/6_final.gds -- $$(KLAYOUT_PYTHON) flow/gds.py
 
-eco-$(1)-layout: eco-$(1)-gds
+# The revision's hand-off views, as make views writes the base's.
+eco-$(1)-views: eco-$(1)-gds
+	$$(MAKE) views BUILD=$$(eco_$(1)_build) VIEWS_AFTER=
+
+eco-$(1)-layout: eco-$(1)-views
 	cat $$(eco_$(1)_build)/reports/eco_summary.txt
 
-.PHONY: eco-$(1)-synth eco-$(1)-netlists eco-$(1)-patch eco-$(1)-route eco-$(1)-final eco-$(1)-gds eco-$(1)-layout
+.PHONY: eco-$(1)-synth eco-$(1)-netlists eco-$(1)-patch eco-$(1)-route eco-$(1)-final eco-$(1)-gds eco-$(1)-views eco-$(1)-layout
 endef
 
 $(eval $(call eco_revision,a,eco_a))

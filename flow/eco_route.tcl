@@ -136,10 +136,50 @@ legalize_changed $original
 step "repair and legalization"
 
 # ROUTING
+# A changed net whose driver stayed where it was keeps its guides from the base, and its new pins (and
+# those of cells that changed) get branches. In ECO B each mask bit gained a comparison gate beside
+# its register, and rerouted on star guides the 64 nets, 1 to 2 mm long over up to six macros, left
+# 14,518 violations after the router's first pass.
+proc branches {original nets} {
+    set before {}
+    dict for {name state} $original {
+        foreach {pin net_name} [lrange $state 4 end] {
+            if {[dict exists $nets $net_name]} {
+                dict lappend before $net_name $name/$pin
+            }
+        }
+    }
+    set result {}
+    dict for {net_name net} $nets {
+        if {![dict exists $before $net_name] || ![llength [$net getGuides]]} {
+            continue
+        }
+        set old [dict get $before $net_name]
+        set pins {}
+        set driver_kept 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set kept [expr {[lsearch -exact $old $name/[[$iterm getMTerm] getName]] >= 0
+                && [lrange [dict get $original $name] 0 3] eq [lrange [cell_state $inst] 0 3]}]
+            if {[$iterm isOutputSignal]} {
+                set driver_kept $kept
+            } elseif {!$kept} {
+                lappend pins [centre [$iterm getBBox]]
+            }
+        }
+        if {$driver_kept} {
+            dict set result $net_name $pins
+        }
+    }
+    return $result
+}
+
 lassign [changes $original] counts nets
 puts "eco: $counts, [dict size $nets] nets to route"
 set route_start [clock seconds]
-set problems [reroute $nets $antennas_before eco]
+set problems [reroute $nets $antennas_before eco [setting eco route_iterations] [setting eco violation_rounds] \
+    [branches $original $nets]]
 set route_minutes [expr {([clock seconds] - $route_start) / 60}]
 step routing
 

@@ -151,16 +151,16 @@ proc centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc add_guide {net layers x0 y0 x1 y1} {
+proc add_guide {net layers x0 y0 x1 y1 margin} {
     set block [ord::get_db_block]
     set columns [[$block getGCellGrid] getGridX]
     set gcell [expr {[lindex $columns 1] - [lindex $columns 0]}]
     set die [$block getDieArea]
     set rect [odb::Rect]
-    $rect init [expr {max([$die xMin], (min($x0, $x1) / $gcell - 1) * $gcell)}] \
-        [expr {max([$die yMin], (min($y0, $y1) / $gcell - 1) * $gcell)}] \
-        [expr {min([$die xMax], (max($x0, $x1) / $gcell + 2) * $gcell)}] \
-        [expr {min([$die yMax], (max($y0, $y1) / $gcell + 2) * $gcell)}]
+    $rect init [expr {max([$die xMin], (min($x0, $x1) / $gcell - $margin) * $gcell)}] \
+        [expr {max([$die yMin], (min($y0, $y1) / $gcell - $margin) * $gcell)}] \
+        [expr {min([$die xMax], (max($x0, $x1) / $gcell + 1 + $margin) * $gcell)}] \
+        [expr {min([$die yMax], (max($y0, $y1) / $gcell + 1 + $margin) * $gcell)}]
     set below [lindex $layers 0]
     foreach layer $layers {
         odb::dbGuide_create $net $layer $below $rect 0
@@ -168,7 +168,8 @@ proc add_guide {net layers x0 y0 x1 y1} {
     }
 }
 
-proc guide {net layers} {
+# margin: gcells on each side of the path
+proc guide {net layers {margin 1}} {
     set driver {}
     set loads {}
     foreach iterm [$net getITerms] {
@@ -196,8 +197,30 @@ proc guide {net layers} {
     lassign $driver x y
     foreach load $loads {
         lassign $load x_load y_load
-        add_guide $net $layers $x $y $x_load $y
-        add_guide $net $layers $x_load $y $x_load $y_load
+        add_guide $net $layers $x $y $x_load $y $margin
+        add_guide $net $layers $x_load $y $x_load $y_load $margin
+    }
+}
+
+# A net that kept its driver in place keeps the guides of its first route, which found room for it, and
+# each pin that is new to it, or whose cell changed, gets an L-shaped guide from the driver. A mask bit
+# that gains a load beside its register then keeps its path over the macros.
+proc branch_guide {net layers pins} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [centre [$iterm getBBox]]
+            break
+        }
+    }
+    if {$driver eq {}} {
+        error "reroute: $net has no driver for a branch guide"
+    }
+    lassign $driver x y
+    foreach pin $pins {
+        lassign $pin x_load y_load
+        add_guide $net $layers $x $y $x_load $y 1
+        add_guide $net $layers $x_load $y $x_load $y_load 1
     }
 }
 
@@ -295,12 +318,52 @@ proc route_detailed {options layers} {
     error "reroute: detailed_route still stops on pins without access after three attempts"
 }
 
+# VIOLATIONS LEFT
+# Signal nets named in the router's report of violations, by name.
+proc report_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set file [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set nets $name $net
+        }
+    }
+    close $file
+    return $nets
+}
+
+# A violation that outlasts the router's passes sits between a changed net and wires that the router may
+# not move. The signal nets that the report names lose their wires and get guides of their own, wider
+# ones, and the route runs again, up to rounds times.
+proc route_until_clean {options layers report rounds} {
+    route_detailed $options $layers
+    for {set round 0} {$round < $rounds && [file size $report] > 0} {incr round} {
+        set stuck [report_nets $report]
+        puts "reroute: [dict size $stuck] nets in the router's violations are routed again"
+        dict for {name net} $stuck {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            guide $net $layers [expr {2 + 2 * $round}]
+        }
+        route_detailed $options $layers
+    }
+}
+
 # ROUTING THE CHANGED NETS
 # The changed nets lose their wires and get guides, and the router keeps every other wire. It still
 # repeats pin access and its first passes over the whole block. Diodes go in where the new routes break
 # the antenna rule, with another route after each round. The result is a list of the problems left: any
-# routing violation, or an antenna violation on a net that was clean before (antennas_before).
-proc reroute {nets antennas_before prefix} {
+# routing violation, or an antenna violation on a net that was clean before (antennas_before). The router
+# makes iterations passes (the routing setting if empty) and then up to violation_rounds rounds on the
+# nets of the violations left. Nets named in branches (a dict of net names and new pin places, as
+# branch_guide takes them) keep their guides and gain branches; every other net gets a star of guides.
+proc reroute {nets antennas_before prefix {iterations {}} {violation_rounds 0} {branches {}}} {
+    if {$iterations eq {}} {
+        set iterations [setting routing iterations]
+    }
     set layers {}
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] eq "ROUTING"} {
@@ -322,17 +385,23 @@ proc reroute {nets antennas_before prefix} {
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        guide $net $layers
+        if {[dict exists $branches $name]} {
+            branch_guide $net $layers [dict get $branches $name]
+        } else {
+            guide $net $layers
+        }
     }
+    puts "reroute: [dict size $branches] of them keep their guides and gain branches"
 
     set reports $::build/reports
     set_routing_layers -signal [setting routing min_layer]-[setting routing max_layer]
-    set options [list -output_drc $reports/${prefix}_drc.rpt -droute_end_iter [setting routing iterations] -verbose 1]
-    route_detailed $options $layers
+    set drc $reports/${prefix}_drc.rpt
+    set options [list -output_drc $drc -droute_end_iter $iterations -verbose 1]
+    route_until_clean $options $layers $drc $violation_rounds
     for {set round 0} {$round < [setting routing antenna_rounds] && [check_antennas]} {incr round} {
         repair_antennas sg13g2_antennanp -ratio_margin [setting routing antenna_margin]
         global_connect
-        route_detailed $options $layers
+        route_until_clean $options $layers $drc $violation_rounds
     }
 
     # check_antennas keeps writing to the last report file it was given, so the list is read at once.
@@ -344,8 +413,8 @@ proc reroute {nets antennas_before prefix} {
         }
     }
     set problems {}
-    if {[file size $reports/${prefix}_drc.rpt] > 0} {
-        lappend problems "detailed routing left violations, see $reports/${prefix}_drc.rpt"
+    if {[file size $drc] > 0} {
+        lappend problems "detailed routing left violations, see $drc"
     }
     if {[llength $new_antennas]} {
         lappend problems "[llength $new_antennas] nets break the antenna rule, for example [lrange $new_antennas 0 4]"
