@@ -363,7 +363,8 @@ Both ECOs are scripts on the routed base that add or move at most 400 cells, mos
 The outline, pins and supply straps stay as in the base, so the abstract of each revision should equal the base's.
 Software must know the revision, since the base ignores writes to CTRL bit 2 and reads it as 0.
 
-An ECO revision is built by its own stages, so it names no stage before its views:
+An ECO revision is built by its own stages, so it names no stage before its views.
+``make eco-a-layout`` and ``make eco-b-layout`` end with the revision's views, by
 
 ::
 
@@ -434,7 +435,7 @@ What was not checked
 
 - The views were not compared against flat timing at a chip level, since no chip netlist exists. The models were compared with the block's own flat timing only at a few ports (out_valid, win_valid, win_data[0], me_data[0], out_ready, apb_sel), in run 012.
 - The models have no derates, and their input hold arcs miss up to 0.20 ns of the block's internal OCV at slow (see Timing views).
-- The ECO revisions' views have not been built yet, so their abstracts have not been compared with the base's.
+- ECO A's views were built on its signed-off database (e814c15) and its abstract is byte for byte the base's; scripts/views_check.tcl on them gives setup +0.153 ns at slow and hold +0.022 ns at fast, equal to its sign-off. ECO B's views: see the README for the run that built them.
 - The block's static drop was measured with its supply fed over all its TopMetal1 pin shapes, not at the crossings of the chip's TopMetal2 straps.
 - The SPEF copies with a scaled C_UNIT were read back only by OpenSTA.
 - The GDS and the abstract were not checked against each other beyond the pin sides. A chip-level DRC and LVS with the block in place has not been run.

@@ -95,12 +95,33 @@ proc eco_remove_net {name} {
     odb::dbNet_destroy $net
 }
 
+# New cells are legalized with free sites on each side (eco padding). ECO B's compare and reduction
+# cells, drawn together beside the mask register, were legalized abutting each other and the base's
+# cells there, and after the router's second pass 404 of its 962 violations lay in the 100 um square
+# that holds them.
+proc legalize_new {original} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $original [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    set padding [setting eco padding]
+    foreach inst $cells {
+        dpl::set_padding_inst $inst $padding $padding
+    }
+    legalize_changed $original
+    foreach inst $cells {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
+
 # Filler cells go first, so that the snapshot leaves them out and new cells find free sites.
 remove_fillers
 set original [snapshot]
 source $build/eco_edits.tcl
 global_connect
-legalize_changed $original
+legalize_new $original
 step "edits and legalization"
 
 # REPAIR OF THE CHANGED NETS
@@ -132,7 +153,7 @@ puts "eco: setup at slow [worst max slow] before repair"
 repair_timing -setup -setup_margin [setting eco setup_margin] -repair_tns 100
 global_connect
 check_supply_pins
-legalize_changed $original
+legalize_new $original
 step "repair and legalization"
 
 # ROUTING
