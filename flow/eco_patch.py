@@ -863,7 +863,7 @@ def relax(names):
 relax([name for name in new_cells if name not in pinned])
 reach = eco["spare_distance"] * layout.dbu
 free_gates = [cell for cell in layout.cells.values()
-              if cell.spare and cell.kind == "logic" and cell.name in unloaded and not any(
+              if eco["spare_gates"] and cell.spare and cell.kind == "logic" and cell.name in unloaded and not any(
                   layout.is_output(cell, pin) for pin in cell.pins)]
 for name in sorted(new_cells):
     cell = layout.cells[name]
