@@ -7,6 +7,9 @@
 # laid out side by side, with ECO_THREADS each.
 ECO_BASE ?= build/bbe
 ECO_THREADS ?= 4
+# Revisions whose routed database may need the repair stage: ECO B, whose flag path missed setup by
+# 0.265 ns and two of whose rerouted base nets broke the capacitance limit after routing (run 020).
+ECO_REPAIR ?= b
 ECO_ROOT ?= build
 ECO_BASE_TARGET ?= final
 ECO_SOURCE ?= yes
@@ -38,16 +41,29 @@ eco-$(1)-patch: eco-$(1)-netlists
 	    --outputs $$(eco_$(1)_build)/eco_edits.tcl -- $$(ODB) flow/eco_patch.py
 
 # The revision's routed database takes the name of the base's postroute output, so that the base's own
-# final stage writes its views and reports.
+# final stage writes its views and reports. A revision in ECO_REPAIR goes on after a refusal that is
+# not the router's (a routed database without router violations or new antennas, but with an
+# electrical miss), to the repair stage.
 eco-$(1)-route: eco-$(1)-patch
 	$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_route --after eco_patch \
 	    --inputs $(addprefix $(ECO_BASE)/,6_final.odb 6_final_slow.spef 6_final_fast.spef 6_final_typical.spef) \
 	    flow/eco_route.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
 	    --settings kit placement routing parasitics views timing eco --timeout 10800 \
-	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_route.tcl
+	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_route.tcl \
+	    $(if $(filter $(1),$(ECO_REPAIR)),|| { test -s $$(eco_$(1)_build)/13_postroute_unchecked.odb \
+	    && test ! -s $$(eco_$(1)_build)/reports/eco_drc.rpt \
+	    && ! grep -q '^Net:' $$(eco_$(1)_build)/reports/antenna_eco.txt; })
 
-eco-$(1)-final: eco-$(1)-route
-	$$(eco_$(1)_env) $$(STAGE) final --after eco_route --inputs flow/final.tcl $$(TCL) $$(SDC) --settings kit parasitics views timing \
+# Repair of the misses that refused the routed database, on its extraction (flow/eco_repair.tcl).
+eco-$(1)-repair: eco-$(1)-route
+	$(if $(filter $(1),$(ECO_REPAIR)),$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_repair \
+	    --inputs $$(eco_$(1)_build)/13_postroute_unchecked.odb $$(eco_$(1)_build)/13_postroute.spef \
+	    flow/eco_repair.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
+	    --settings kit placement routing parasitics timing eco --timeout 10800 \
+	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_repair.tcl,@true)
+
+eco-$(1)-final: eco-$(1)-repair
+	$$(eco_$(1)_env) $$(STAGE) final --after $(if $(filter $(1),$(ECO_REPAIR)),eco_repair,eco_route) --inputs flow/final.tcl $$(TCL) $$(SDC) --settings kit parasitics views timing \
 	    --outputs $$(eco_$(1)_build)/6_final.odb $$(eco_$(1)_build)/6_final.def $$(eco_$(1)_build)/6_final.spef \
 	    -- $$(OPENROAD) flow/final.tcl
 
@@ -62,7 +78,7 @@ eco-$(1)-views: eco-$(1)-gds
 eco-$(1)-layout: eco-$(1)-views
 	cat $$(eco_$(1)_build)/reports/eco_summary.txt
 
-.PHONY: eco-$(1)-synth eco-$(1)-netlists eco-$(1)-patch eco-$(1)-route eco-$(1)-final eco-$(1)-gds eco-$(1)-views eco-$(1)-layout
+.PHONY: eco-$(1)-synth eco-$(1)-netlists eco-$(1)-patch eco-$(1)-route eco-$(1)-repair eco-$(1)-final eco-$(1)-gds eco-$(1)-views eco-$(1)-layout
 endef
 
 $(eval $(call eco_revision,a,eco_a))
