@@ -59,7 +59,7 @@ eco-$(1)-repair: eco-$(1)-route
 	$(if $(filter $(1),$(ECO_REPAIR)),$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_repair \
 	    --inputs $$(eco_$(1)_build)/13_postroute_unchecked.odb $$(eco_$(1)_build)/13_postroute.spef \
 	    flow/eco_repair.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
-	    --settings kit placement routing parasitics timing eco --timeout 10800 \
+	    --settings kit placement routing parasitics timing eco postroute --timeout 10800 \
 	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_repair.tcl,@true)
 
 eco-$(1)-final: eco-$(1)-repair

@@ -29,7 +29,23 @@ set antennas_before [antennas_now eco_repair]
 remove_fillers
 set original [snapshot]
 repair_design -slew_margin [setting eco slew_margin] -cap_margin [setting eco cap_margin]
-repair_timing -setup -setup_margin [setting eco setup_margin] -repair_tns 100
+# repair_design leaves some drivers over their capacitance limit (two mask nets of ECO B, moved by the
+# router over the macros, in the first run of this stage): each gets a buffer beside it for all loads.
+foreach violation [violators $reports/eco_repair_mend.txt] {
+    lassign $violation kind pin_name
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$kind ne "capacitance" || ![$iterm isOutputSignal]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [setting postroute mend_buffer] -net [get_nets -of_objects [get_pins $pin_name]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco_repair: a buffer beside $pin_name"
+}
+# The margin covers what routing adds to the estimates of the changed nets: ECO B's flag path read
+# +0.035 ns after repair and -0.190 ns once routed.
+repair_timing -setup -setup_margin [setting eco repair_setup_margin] -repair_tns 100
 global_connect
 legalize_changed $original
 
@@ -42,7 +58,7 @@ check_supply_pins
 
 # CHECKS
 write_db $build/13_repaired_unchecked.odb
-extract_corners 13_postroute
+extract_corners 13_repaired
 set electrical [violators $reports/eco_repair_electrical.txt]
 if {[llength $electrical]} {
     lappend problems "[llength $electrical] slew, capacitance or fanout violations, for example\
