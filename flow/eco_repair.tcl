@@ -31,6 +31,7 @@ set original [snapshot]
 repair_design -slew_margin [setting eco slew_margin] -cap_margin [setting eco cap_margin]
 # repair_design leaves some drivers over their capacitance limit (two mask nets of ECO B, moved by the
 # router over the macros, in the first run of this stage): each gets a buffer beside it for all loads.
+set mended 0
 foreach violation [violators $reports/eco_repair_mend.txt] {
     lassign $violation kind pin_name
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
@@ -39,8 +40,10 @@ foreach violation [violators $reports/eco_repair_mend.txt] {
     }
     lassign [$iterm getAvgXY] found x y
     set dbu [$block getDbUnitsPerMicron]
+    # insert_buffer crashes in naming unless it is given the names
+    set name eco_mend_[incr mended]
     insert_buffer -buffer_cell [setting postroute mend_buffer] -net [get_nets -of_objects [get_pins $pin_name]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
     puts "eco_repair: a buffer beside $pin_name"
 }
 # The margin covers what routing adds to the estimates of the changed nets: ECO B's flag path read
