@@ -57,12 +57,20 @@ close $endpoints
 # and the slowest transition on the way, to show crossings of the strip that a buffer tree slows down.
 set crossings [open $reports/final_long_paths.txt w]
 puts $crossings [format "%-8s %-9s %-8s %-9s %s" slack_ns span_um buffers slew_ns "startpoint -> endpoint"]
+# A path may start or end at a port, which has no cell (in ECO B's run 020 one of the 100 did).
+proc place_of {pin} {
+    set cells [get_cells -quiet -of_objects $pin]
+    if {[llength $cells]} {
+        return [[sta::sta_to_db_inst $cells] getLocation]
+    }
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
 foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
     set points [get_property $path points]
-    set start [sta::sta_to_db_inst [get_cells -of_objects [get_property [lindex $points 0] pin]]]
-    set end [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
-    lassign [$start getLocation] x0 y0
-    lassign [$end getLocation] x1 y1
+    lassign [place_of [get_property [lindex $points 0] pin]] x0 y0
+    lassign [place_of [get_property $path endpoint]] x1 y1
     set buffers 0
     set slew 0.0
     foreach point $points {
