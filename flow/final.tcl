@@ -57,31 +57,39 @@ close $endpoints
 # and the slowest transition on the way, to show crossings of the strip that a buffer tree slows down.
 set crossings [open $reports/final_long_paths.txt w]
 puts $crossings [format "%-8s %-9s %-8s %-9s %s" slack_ns span_um buffers slew_ns "startpoint -> endpoint"]
-# A path may start or end at a port, which has no cell (in ECO B's run 020 one of the 100 did).
+# The place of a path's end: a cell's origin, or a port's pin. An end that neither gives (one of the 100
+# in ECO B's run 020) leaves the span unknown.
 proc place_of {pin} {
     set cells [get_cells -quiet -of_objects $pin]
-    if {[llength $cells]} {
-        return [[sta::sta_to_db_inst $cells] getLocation]
+    if {[llength $cells] == 1 && ![catch {[sta::sta_to_db_inst $cells] getLocation} place]} {
+        return $place
     }
-    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
-    return [list [$box xMin] [$box yMin]]
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm ne "NULL"} {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    puts "final: no place for [get_full_name $pin] ([llength $cells] cells)"
+    return {}
 }
 
 foreach path [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
     set points [get_property $path points]
-    lassign [place_of [get_property [lindex $points 0] pin]] x0 y0
-    lassign [place_of [get_property $path endpoint]] x1 y1
+    set start [place_of [get_property [lindex $points 0] pin]]
+    set end [place_of [get_property $path endpoint]]
     set buffers 0
     set slew 0.0
     foreach point $points {
         set pin [get_property $point pin]
         set slew [expr {max($slew, [get_property $pin slew_max])}]
-        if {[get_property $pin direction] eq "output" && [string match sg13g2_buf* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {[get_property $pin direction] eq "output" && [llength $cells] == 1
+            && [string match sg13g2_buf* [get_property $cells ref_name]]} {
             incr buffers
         }
     }
     puts $crossings [format "%-8.3f %-9.0f %-8d %-9.3f %s -> %s" [get_property $path slack] \
-        [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] $buffers $slew \
+        [expr {[llength $start] && [llength $end] ? (abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])) / 1000.0 : -1}] $buffers $slew \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $crossings
