@@ -344,7 +344,7 @@ The mean latency falls by 33 cycles, but throughput gains only 7 cycles a block,
 Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions were laid out on the final database of run 019 (the same database, bit for bit, as run 018's, on which the scripts were developed).
+Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``; the figures are run 020's, where the base is bit for bit run 019's (runs/020-release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -352,30 +352,42 @@ Both revisions were laid out on the final database of run 019 (the same database
    * - figure
      - ECO A
      - ECO B
-   * - changed register inputs
-     - 64 (mask_q)
-     - flag, clk copy, holding flop and pass control (plan above)
-   * - cells added / moved / removed
-     - 64 / 0 / 257 (sign-off's count of added cells; the old tie logic of the 64 comparators is removed)
-     - 181 added and 3 resized before routing, 16 removed
+   * - changed points
+     - 64 (the data of the mask register)
+     - 21 points: clock, data and reset pin of the six new registers, and the data of u_engine.next_pass_q, the sequencer's result_valid and bit 2 of the APB read data
+   * - cells added / resized / removed (ECO stage)
+     - 66 / 0 / 257 (64 buffers and 2 antenna diodes; the old tie logic of the 64 pixels is removed)
+     - routing stage 291 / 3 / 8 (247 before routing, 44 antenna diodes); repair stage 25 / 15 / 0
+   * - sign-off's eco_cells (added plus moved, at most 400)
+     - 64
+     - see the README (sign-off run of run 020)
    * - spare cells used
-     - none; new cells beside their loads
-     - not reported, since the run did not finish
+     - none
+     - the six spare flops (two pclk by the register file, four clk in the pass bay); no spare gate
    * - nets routed again
-     - 548, in 40 minutes with one antenna round
-     - 482, not converged (12 violations left when the session ended)
-   * - mask update path at slow
-     - +2.381 ns
-     - -0.840 ns before repair on the flag path; not routed
-   * - worst setup at slow / hold at fast
-     - +0.153 / +0.022 ns (sign-off)
-     - not routed
+     - 548 (467 on the base's guides with branches), 23 minutes
+     - 473 (215 on the base's guides with branches), 89 minutes; then 119 in the repair stage
+   * - mask update path at slow (ECO stage, corner-scaled extraction)
+     - +2.361 ns
+     - +1.880 ns (the base: +2.399 ns)
+   * - worst setup at slow / hold at fast (sign-off)
+     - +0.149 / +0.022 ns
+     - -0.161 / +0.023 ns (final stage); the flag path misses
    * - sign-off
-     - SIGNOFF PASS (run with --record; an earlier run failed only on the missing row in runs/signoff.csv)
-     - not run
+     - SIGNOFF PASS bbe_eco_a: 30 passed
+     - not signed off (README)
 
-ECO A's script took no spare gate: it removed the base's tie-rule gates and placed the patched netlist's comparators as new cells beside their loads. Why no spare was taken was not examined.
-ECO B's flag path was over a clock period before repair, and its changed nets did not route clean in the time the run had, so the revision is not signed off.
+ECO A takes no spare: the patched netlist's new vote of each pixel, ``pixel_less``, already exists in the base as the comparator's output, so the patch re-drives each of the 64 ``pixel_foreground`` nets from it through a buffer, and the base's OR gates and the equality logic behind them lose their loads and are removed.
+The spares hold no buffer.
+
+ECO B's compare and reduction tree is new logic.
+A first layout on spare gates (59 from the mask cluster) did not route: the cluster's 132 spare cells stand abutted in 67 by 129 um beside u_bank_e1, where the mask bits climb to Metal5, and the new wiring among their pins left most of the router's violations there (82 of 135 after the fourth pass), with one pass that ran over 28 minutes.
+The ECO stage now takes no spare gate (setting eco.spare_gates) and places the new gates beside their loads with two free sites on each side (eco.padding).
+Each changed net whose driver stayed in place keeps the base's guides and gains branches to its new pins, since the 64 mask bits, rerouted on new guides over up to six macros, had left 14,518 violations after the router's first pass.
+
+ECO B then routed clean, but its flag path misses setup at slow by 0.161 ns after two runs of the repair stage on the routed database (runs/020-release.rst).
+From ``mask_d`` to the flag flop the compare and 64-bit reduction take 2.43 ns in six gates (o21ai, a22oi, nand4, nor4, nand4, nor4, drive 1 and 2, transitions up to 0.5 ns) and 0.46 ns of setup time at the flop, against the 1.3 ns budgeted above, and the mask update path itself keeps 1.880 ns, 0.52 ns less than in the base (each ``mask_d`` net now also drives a compare gate; how the 0.52 ns divides between that load and the rerouting was not examined).
+The flag path's margin of 0.4 ns was thin, as the review found (case 18); what is left is a faster compare tree (two-input gates of higher drive, from a synthesis of the patched RTL mapped for delay, or an own tree), and the repair of the path's drivers.
 
 Cycle budget
 ------------

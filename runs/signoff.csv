@@ -22,11 +22,18 @@ bbe_eco_a,die_area_um2,2.82522e+06
 bbe_eco_a,eco_cells,64
 bbe_eco_a,excepted_endpoints,2618
 bbe_eco_a,exceptions,10
-bbe_eco_a,hold_slack_ns,0.021565
+bbe_eco_a,hold_slack_ns,0.021531
 bbe_eco_a,max_delays_ns,7.407
 bbe_eco_a,period_ns,7.407
-bbe_eco_a,power_mw,68.0823
-bbe_eco_a,setup_slack_ns,0.152708
+bbe_eco_a,power_mw,68.083
+bbe_eco_a,setup_slack_ns,0.149258
 bbe_eco_a,synth_cells,21874
 bbe_eco_a,timed_endpoints,31101
-bbe_eco_a,wire_length_um,3.74866e+06
+bbe_eco_a,wire_length_um,3.74886e+06
+bbe_eco_b,bench_cycles_per_block,124
+bbe_eco_b,bench_early_exit_cycles_per_block,117.3
+bbe_eco_b,bench_early_exit_latency_cycles,137
+bbe_eco_b,bench_early_exit_mean_latency_cycles,98
+bbe_eco_b,bench_latency_cycles,131
+bbe_eco_b,bench_mean_latency_cycles,130.9
+bbe_eco_b,synth_cells,22682

@@ -12,42 +12,57 @@ Signal wires and the supply grid are left out; the global-route congestion map i
 ## Status
 
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
-Run 019 built the base from a clean clone of 5315434 with an empty build folder, and the repair stage and everything after it ran at dccfda6, which changed only that stage's fan-out count (runs/017-route-time.rst).
-Its sign-off run gives `SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, SRAM pins, correlation) pass on its final database (runs/019-signoff.rst). The base is signed off.
-ECO A was laid out on this base's final database by `make eco-a-layout` (64 cells added, none moved, clock tree, ports, pins and outline unchanged) and its sign-off run with --record gives `SIGNOFF PASS bbe_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record` (an earlier run without a row in runs/signoff.csv failed only on record). ECO A is signed off; its release run (--release) was not run. ECO B is not signed off: its routing of the changed nets had not converged (12 router violations left, still in the detailed router's later iterations) when this commit was made, so it has no routed database and no sign-off run.
+Run 020 built the base and both ECO revisions from a clean clone with an empty build folder, by `make signoff SIGNOFF_FLAGS=--record` at f8d97d1, with 0e045fe pulled in before the ECO stages; ECO B's layout ran again on its own at 10d38da, in the same clone, and its repair stage, final stage, views and sign-off ran by their stage commands up to 04fc359 (runs/020-release.rst).
+The base's databases are bit for bit run 019's (runs/019-signoff.rst).
+Sign-off verdicts of run 020; for bbe and bbe_eco_a the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, correlation, SRAM pins) pass on the revision's final database, and for bbe_eco_b they had not run yet:
 
-| target | specification | base, run 019 | ECO A | ECO B | commit, run |
+    SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS bbe_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
+    bbe_eco_b: no verdict line yet; its sign-off run (with --record) had failed slack (setup) and electrical (port_buffers) and passed 26 other checks, with DRC still running, when this commit was made
+
+Release runs (`signoff run signoff/NAME.toml --release`) on the same databases:
+
+    SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+    ECO B: not run, since it is not signed off
+
+The base and ECO A are signed off and released. ECO B is not signed off: it routes clean, but its flag path (the early-exit compare of the 64 mask bits into u_engine.u_assign.mask_unchanged) misses setup at slow by 0.161 ns after two runs of the repair stage on its routed database, and its rows are in signoff/pending (plan, Layout of the revisions; runs/020-release.rst).
+The release is tagged v1.1 on the commit that records run 020: the base and ECO A signed off and released, ECO B open. v1.0 (e814c15) held the same base and the earlier ECO A.
+
+| target | specification | base | ECO A | ECO B | commit, run |
 |---|---|---|---|---|---|
 | cycles per block, sustained | at most 160 | 124 | 124 | 124 (bit 2 clear), 117.3 (set) | e04ba4b and eco/, bench `test=workload`, `test=exit` |
 | latency, last window beat to result | at most 170 cycles | 131 | 131 | 131 (clear), 137 worst and 98.0 mean (set) | same |
-| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | +0.153 ns | not routed | sign-off of each revision |
-| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | not routed | sign-off |
-| mask update path setup at slow | at least 2 ns | +2.399 ns | +2.381 ns | not routed | final stage on sign-off's corner parasitics |
-| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | met (sign-off slack) | not routed | `scripts/sram_pins.py` on sign-off's tables |
-| port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched | clock tree untouched | `scripts/clock_skew.py` |
-| clock slew | at most 150 ps at typical | met | met | met | sign-off |
-| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | not routed | sign-off |
-| DRC, LVS, antenna, router markers | none | none | none | not routed | sign-off |
-| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | not run | sign-off |
-| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW; 0.09% | not run | sign-off |
-| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 181 added, 3 resized before routing | ECO stage, sign-off goal |
-| outline | 4:1 at 46% | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept | e04ba4b frozen |
+| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | +0.149 ns | -0.161 ns (the flag path; the rest +0.283 ns) | run 020, sign-off of each revision |
+| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | +0.023 / +0.043 / +0.084 ns | run 020, sign-off (fast) and the ECO stage |
+| mask update path setup at slow | at least 2 ns | +2.399 ns | +2.361 ns | +1.880 ns | run 020, final or ECO stage on sign-off's corner parasitics |
+| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | the same | +0.023 ns at fast (final stage) | run 020, `scripts/sram_pins.py` on sign-off's tables |
+| port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched (sign-off's frozen check) | clock tree untouched | `scripts/clock_skew.py` |
+| clock slew | at most 150 ps at typical | met | met | met (sign-off) | sign-off |
+| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | no miss; but apb_addr[3] and apb_wdata[2] reach new cells without their port buffers (pending) | sign-off |
+| DRC, LVS, antenna, router markers | none | none | none | LVS, antenna, routing pass; DRC still running when this commit was made | sign-off |
+| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | pass, against the patched RTL (sign-off) | sign-off |
+| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW | power and IR checks pass (sign-off) | sign-off |
+| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 316 added by its stages (247 before routing, 44 antenna diodes, 25 in repair), 18 resized, 8 removed; sign-off's eco_cells had not been read | sign-off goal eco_cells |
+| outline, pins, pin order, clock tree | kept by the ECOs | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept (sign-off's frozen check) | sign-off's frozen check |
 | cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 33,867 routed | | | run 019 |
-| scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | | | `scripts/scan_shift.py` |
-| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | | | `scripts/four_state.py` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | | | e04ba4b, `signoff --only mutants` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | | | e04ba4b, `signoff --only coverage` |
+| scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | the base's chains shift | not run yet (after sign-off) | `scripts/scan_shift.py` |
+| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | none unknown | not run yet (after sign-off) | `scripts/four_state.py` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | 100% and 80% on the patched RTL (sign-off) | pass on the patched RTL (sign-off) | e04ba4b, `signoff --only mutants` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | lines 99.7%, branches 99.4% (sign-off) | pass (sign-off) | e04ba4b, `signoff --only coverage` |
 
 The size check passes: the specification's 31,000 cells was a first estimate, which the plan corrects to about 23,000 (plan, Size and outline).
 
-Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt.
+Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt; run 020's base is the same database.
 The worst setup path runs from the engine sequencer's word select in the control bay to the accumulator in the pass bay, 1.4 mm, and the worst hold endpoint is an SRAM data input of u_bank_w2.
 
 Open items:
-- ECO B: the routing of its 482 changed nets on the base had 12 violations left and was still running; no routed database, no sign-off run. Before repair its flag path read -0.840 ns at slow, and repair added 181 cells.
-- ECO A's views (`make views BUILD=build/eco_a VIEWS_AFTER=`) were not built, and its release run was not run.
-- `make signoff` now builds both ECO revisions after the base; the whole run (base, both ECOs, three sign-off runs) has not been run in one piece from a clean checkout.
+- ECO B (signoff/pending): its flag path misses setup at slow by 0.161 ns, and two of its new cells take APB inputs from the port nets, before the port buffers. Left to do: a faster compare and reduction (the six new gates after mask_d take 2.43 ns at slow against the 1.3 ns budgeted), port nets kept out of the patch's sources, and then its sign-off and release runs.
+- ECO B's routing stage refuses a database that only misses an electrical limit, and a revision in ECO_REPAIR goes on to the repair stage; but a refused stage leaves no stamp, so a second `make eco-b-layout` routes ECO B again (89 minutes). In run 020 the repair stage and the stages after it ran by their own commands for that reason.
+- The ECO revisions were built in run 020 at f8d97d1 and 0e045fe (ECO A) and up to 04fc359 (ECO B's repair, final, views and sign-off); the later commits changed flow/final.tcl (its long-path report only) and added the repair stage, so a `make signoff` at this commit would run the base's and ECO A's final stages again. That rerun was not made.
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
+- The ECO stage's routing of ECO B takes long passes of the router ("guides tiles"), one of them 20 minutes on 4 threads, with a worker of up to 10 GB; why that pass is so slow was not examined.
+- The spare gates (about 200 beside the mask register and pass counter) serve neither ECO: ECO A needs only buffers, and ECO B's compare tree did not route on the abutted spare cluster (plan, Layout of the revisions). The spare flops serve ECO B.
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
   - 93, the loader's pin-register relation bit stuck at 1: a window that the age rule will discard then waits for the engine's last 8 cycles, which moves win_ready by a few cycles but no result, order or count. The specification gives no cycle for the age decision.
   - 98 and 103, the vector line's read-capture enable: the line data is used only in the setup cycle after a block's start, and that capture happens with and without the mutant.
@@ -72,7 +87,7 @@ Open items:
 ## Tools
 
 The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout (its Python module), Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's sign-off.
-Only SIGNOFF PASS from `signoff run signoff/bbe.toml` counts as signed off.
+Only SIGNOFF PASS from `signoff run signoff/NAME.toml` (bbe, bbe_eco_a, bbe_eco_b) counts as signed off.
 
 ## Commands
 
@@ -82,8 +97,10 @@ The test command, which CI runs:
 
 It runs the model's self-test, `signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement and repair (`make report image`), sign-off's early checks on the placed database and `scripts/check_floorplan.py`.
 
-`make gds` builds the routed database and GDS in `build/bbe` (95 minutes on 4 and 6 threads in run 019, half of it in detailed routing and a further 28 minutes in the repair on the routed database), and `make signoff` builds them and runs the whole sign-off and the project's checks (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off; about 35 minutes more).
+`make gds` builds the routed database and GDS in `build/bbe` (92 minutes to the views on 4 and 6 threads in run 020, half of it in detailed routing and a further 27 minutes in the repair on the routed database).
+`make eco-a-layout` and `make eco-b-layout` lay out each ECO revision on the base's final database, in `build/eco_a` and `build/eco_b`, up to its GDS and views (`make eco-a-bench`, `eco-a-function` and the ECO B targets run the patched bench and function checks).
+`make signoff` builds the base, then signs it off while both ECOs are laid out side by side, and signs off each ECO when its layout is done; each sign-off is followed by the project's checks on that revision (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off, SRAM pins). `make signoff-bbe_eco_b` (and so on) does one revision.
 `make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model and SPEF for each corner, the LEF abstract, netlist, GDS and an SDC for each mode), `make image-routed` the routed picture and `make congestion` the global-route congestion map.
 `scripts/sram_pins.py` lists sign-off's worst setup and hold at the SRAM input pins by mode and corner, and `scripts/views_check.tcl` times the views alone.
 Other targets: `make synth`, `make place`, `make report` (placed timing in `build/bbe/reports/`), `make image`.
-`THREADS` sets the thread count (4 by default); the clock tree and routing stages use `ROUTE_THREADS` (6), and runs repeat exactly only at the same counts.
+`THREADS` sets the thread count (4 by default); the clock tree and routing stages use `ROUTE_THREADS` (6), the ECO routing stages `ECO_THREADS` (4) and each sign-off `SIGNOFF_CORES` (8), and runs repeat exactly only at the same counts.
