@@ -360,7 +360,7 @@ Both revisions are laid out on the base's final database by ``make eco-a-layout`
      - routing stage 291 / 3 / 8 (247 before routing, 44 antenna diodes); repair stage 25 / 15 / 0
    * - sign-off's eco_cells (added plus moved, at most 400)
      - 64
-     - see the README (sign-off run of run 020)
+     - 275 (272 added, 3 moved)
    * - spare cells used
      - none
      - the six spare flops (two pclk by the register file, four clk in the pass bay); no spare gate
@@ -375,7 +375,7 @@ Both revisions are laid out on the base's final database by ``make eco-a-layout`
      - -0.161 / +0.023 ns (final stage); the flag path misses
    * - sign-off
      - SIGNOFF PASS bbe_eco_a: 30 passed
-     - not signed off (README)
+     - SIGNOFF FAIL: slack (the flag path) and electrical (two APB inputs unbuffered); 28 checks pass
 
 ECO A takes no spare: the patched netlist's new vote of each pixel, ``pixel_less``, already exists in the base as the comparator's output, so the patch re-drives each of the 64 ``pixel_foreground`` nets from it through a buffer, and the base's OR gates and the equality logic behind them lose their loads and are removed.
 The spares hold no buffer.

@@ -141,12 +141,13 @@ Release runs
 
 ECO B had no release run, since it is not signed off.
 
-ECO B's sign-off run (``signoff run signoff/bbe_eco_b.toml -j 8 --record``, on the database of the second repair run) had, when this record was committed, failed two checks and passed 26, with DRC still running::
+ECO B's sign-off run (``signoff run signoff/bbe_eco_b.toml -j 8 --record``, on the database of the second repair run), whose DRC took 37 minutes::
 
     FAIL  electrical   18 of 19 items passed, 138 s
             fail port_buffers: 2 ports meet logic with no buffer or pad between: apb_addr[3], apb_wdata[2]
     FAIL  slack        38 of 39 items passed, 141 s
             fail setup/func/slow_1p08V_125C: -0.16118 ns (at least 0), u_engine.u_assign.foreground_error_q[158]$_DFF_P_/Q to spare_mask_flop_3/D; 1 of 14443 endpoints miss, by 0.1612 ns in all
-    PASS  equiv, rtl, gatesim, crossings, structure, frozen, lvs, antenna, routing, power, ir, bench, coverage, mutants and the rest
+    PASS  equiv, rtl, gatesim, crossings, structure, frozen, lvs, antenna, routing, drc, goals (eco_cells 275: 272 added, 3 moved), power, ir, bench, coverage, mutants and the rest
+    SIGNOFF FAIL bbe_eco_b (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
 
 Both misses stand in signoff/pending. The two APB inputs reach new cells of the CTRL write and read-back of bit 2 straight from their port nets (eco_edits.tcl connects eco_b_cell_399/A to apb_addr[3] and eco_b_cell_413/A0 to apb_wdata[2]), which carry the same values as the buffered nets that the patch should take.

@@ -14,11 +14,11 @@ Signal wires and the supply grid are left out; the global-route congestion map i
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
 Run 020 built the base and both ECO revisions from a clean clone with an empty build folder, by `make signoff SIGNOFF_FLAGS=--record` at f8d97d1, with 0e045fe pulled in before the ECO stages; ECO B's layout ran again on its own at 10d38da, in the same clone, and its repair stage, final stage, views and sign-off ran by their stage commands up to 04fc359 (runs/020-release.rst).
 The base's databases are bit for bit run 019's (runs/019-signoff.rst).
-Sign-off verdicts of run 020; for bbe and bbe_eco_a the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, correlation, SRAM pins) pass on the revision's final database, and for bbe_eco_b they had not run yet:
+Sign-off verdicts of run 020; for bbe and bbe_eco_a the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, correlation, SRAM pins) pass on the revision's final database, and on bbe_eco_b they pass too (its exit status is sign-off's FAIL):
 
     SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS bbe_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
-    bbe_eco_b: no verdict line yet; its sign-off run (with --record) had failed slack (setup) and electrical (port_buffers) and passed 26 other checks, with DRC still running, when this commit was made
+    SIGNOFF FAIL bbe_eco_b (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
 
 Release runs (`signoff run signoff/NAME.toml --release`) on the same databases:
 
@@ -40,16 +40,16 @@ The release is tagged v1.1 on the commit that records run 020: the base and ECO 
 | port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched (sign-off's frozen check) | clock tree untouched | `scripts/clock_skew.py` |
 | clock slew | at most 150 ps at typical | met | met | met (sign-off) | sign-off |
 | slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | no miss; but apb_addr[3] and apb_wdata[2] reach new cells without their port buffers (pending) | sign-off |
-| DRC, LVS, antenna, router markers | none | none | none | LVS, antenna, routing pass; DRC still running when this commit was made | sign-off |
+| DRC, LVS, antenna, router markers | none | none | none | none (sign-off) | sign-off |
 | equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | pass, against the patched RTL (sign-off) | sign-off |
-| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW | power and IR checks pass (sign-off) | sign-off |
-| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 316 added by its stages (247 before routing, 44 antenna diodes, 25 in repair), 18 resized, 8 removed; sign-off's eco_cells had not been read | sign-off goal eco_cells |
+| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW | 68.1 mW; 0.09% (sign-off) | sign-off |
+| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 275 (sign-off's eco_cells: 272 added, 3 moved; 7 resized, 8 removed; its stages count 316 added with 44 antenna diodes) | sign-off goal eco_cells |
 | outline, pins, pin order, clock tree | kept by the ECOs | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept (sign-off's frozen check) | sign-off's frozen check |
 | cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 33,867 routed | | | run 019 |
-| scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | the base's chains shift | not run yet (after sign-off) | `scripts/scan_shift.py` |
-| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | none unknown | not run yet (after sign-off) | `scripts/four_state.py` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | 100% and 80% on the patched RTL (sign-off) | pass on the patched RTL (sign-off) | e04ba4b, `signoff --only mutants` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | lines 99.7%, branches 99.4% (sign-off) | pass (sign-off) | e04ba4b, `signoff --only coverage` |
+| scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | the base's chains shift | the base's chains shift | `scripts/scan_shift.py` |
+| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | none unknown | none unknown | `scripts/four_state.py` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | 100% and 80% on the patched RTL (sign-off) | 100% and 80% on the patched RTL (sign-off) | e04ba4b, `signoff --only mutants` |
+| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | lines 99.7%, branches 99.4% (sign-off) | lines 99.7%, branches 99.4% (sign-off) | e04ba4b, `signoff --only coverage` |
 
 The size check passes: the specification's 31,000 cells was a first estimate, which the plan corrects to about 23,000 (plan, Size and outline).
 
