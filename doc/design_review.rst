@@ -104,8 +104,8 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
    * - 18
      - ECO B: the spare flops were placed before clock tree synthesis and hang on the pass bay's tap, not under the mask register's branch, which is 0.3 ns late. The flag flop then captures 0.3 ns early, and the flag path keeps 2.0 - 1.3 - 0.3 = 0.4 ns, not 0.7.
      - moderate
-     - The plan's register table gives each new flop's real leaf, and the flag path is budgeted at 0.4 ns at slow (about 0.7 ns on run 012). The clock tree stays as built.
-     - Setup slack of u_engine.u_assign.mask_unchanged in ECO B's routed run and its sign-off.
+     - The plan's register table gives each new flop's real leaf, and the flag path is budgeted at 0.4 ns at slow (about 0.7 ns on run 012). The clock tree stays as built. The first layout, with one flag flop on ``mask_d == mask_q``, missed setup by 0.161 ns (run 020), so the compare now takes the mask that a pass loads and registers each quarter of the bits in a flop of its own.
+     - Setup slack of the flag flops (u_engine.u_assign.quarter_unchanged[3:0]) in ECO B's routed run and its sign-off.
    * - 19
      - ECO A: with ties to background, a pass in which f equals b ties every pixel, so without an override the mask would be all zeros, not all ones as the Function section says.
      - moderate

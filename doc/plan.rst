@@ -195,7 +195,7 @@ Designed in for the ECOs
 
 - ECO A (ties to background) changes the tie gate of each pixel: ``pixel_less | pixel_equal`` becomes ``pixel_less``.
   The comparator results keep their net names through synthesis.
-- ECO B (early exit) compares each mask flop's D and Q, registers a mask-unchanged flag beside the mask register, and ends the pass loop a cycle later when CTRL bit 2 is set.
+- ECO B (early exit) compares the mask that a pass loads with the mask register, registers the result beside the mask register, and ends the pass loop a cycle later when CTRL bit 2 is set.
   The bit crosses to clk from a holding flop taken from the pclk spares, loaded with the configuration holding register and not reset by presetn, never straight from the APB register.
   In the base the bit is reserved and reads 0.
 - Spares: about 200 gates and eight clk scan flops beside the mask register and the pass counter, and four pclk scan flops and a few gates by the register file, placed after global placement with inputs tied.
@@ -238,7 +238,9 @@ The flag is known only in the cycle after the load, when that read is already on
 
 As in the base, the mask register loads the block's first mask at setup, in the preamble, after the one-sided check of the line mask, and the accumulator reads the mask of every pass from it.
 When pass 1's new mask loads, the register therefore holds the block's own first mask, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
-The flag flop compares ``mask_d`` with ``mask_q`` in every cycle, but only the load at the end of a pass (``assign_enable``) sets ``exit_check``, and only when that pass is not the last by the base's own term (``final_pass``, with PASSES 0 counted as 1).
+Four flag flops compare the mask that a pass loads (the smoothed votes ORed with ``same_candidate``, ``pass_mask``) with ``mask_q`` in every cycle, a quarter of the bits each, and their AND is the mask-unchanged flag (``mask_unchanged``).
+Only the load at the end of a pass (``assign_enable``) sets ``exit_check``, and only when that pass is not the last by the base's own term (``final_pass``, with PASSES 0 counted as 1).
+In the cycle of such a load ``setup_valid`` is low, so ``pass_mask`` is what the register loads.
 The load at setup never sets it, so nothing is decided before matching.
 In the cycle after such a load ``exit_check`` raises ``finish`` when the flag is set or ``next_pass`` when it is clear.
 Each later pass therefore starts three cycles later with the bit set, and a block that stops ends a cycle after its last mask load.
@@ -268,30 +270,31 @@ Ending a pass already issued instead would mean flushing the sequencer's read to
      - clk, a spare's leaf on the pass bay tap
      - rst_n, to 0
      - at a block's start, with the rest of the block's configuration
-   * - u_engine.u_assign.mask_unchanged
-     - clk, the leaf of a spare beside the mask register, on the pass bay tap
+   * - u_engine.u_assign.quarter_unchanged[3:0]
+     - clk, the leaves of the four spares beside the mask register, on the pass bay tap
      - rst_n, to 0
-     - every cycle: ``mask_d == mask_q``
+     - every cycle: ``pass_mask == mask_q``, a quarter of the bits each
    * - u_engine.u_pass.exit_check
      - clk, the leaf of a spare beside the pass counter, on the pass bay tap
      - rst_n, to 0
      - every cycle: a load at the end of a pass that was not the last, with the bit set
 
-All six are plain flops with a load enable where they need one, so each takes a spare scan flop already in a chain: two of the four pclk spares by the register file and four of the eight clk spares in the pass bay.
+All nine are plain flops with a load enable where they need one, so each takes a spare scan flop already in a chain: two of the four pclk spares by the register file and seven of the eight clk spares in the pass bay.
 The clk copy and the block's flop belong to u_config and u_result, in the control and result bays, but take pass bay spares, since there are no others.
 Their inputs then cross the strip: the copy's enable and the holding flop's output from the control bay, and start_q and the copy from the result bay.
 Each of these paths has a whole clk cycle (the crossing from the holding flop is held to 7.407 ns like cfg_hold's, and the revision's sign-off configuration must list it as a qualified crossing), so the distance costs only buffers.
 
 The spares were placed before clock tree synthesis on the clock root, so the tree builder hung the clk spares on the pass bay's tap with the bay's other free registers, and the clock tree is now frozen.
 None of them sits under the mask register's gated branch, which is built 0.3 ns late as useful skew (Clock trees).
-At slow in run 012 the spares beside the mask register are clocked at 3.085 ns and the mask register at 3.390 ns, so the flag flop captures about 0.3 ns before the mask register.
+At slow in run 012 the spares beside the mask register are clocked at 3.085 ns and the mask register at 3.390 ns, so the flag flops capture about 0.3 ns before the mask register.
 
 Besides the new ports, the nets that change are ``next_pass`` and ``finish`` of u_engine.u_pass, bit 2 of the CTRL read data, and the CTRL write, which now also loads bit 2.
-The estimate is about 100 cells: 64 XNOR gates and about 21 reduction gates for the flag, the six flops, and about ten gates for their enables and the pass counter's terms.
+The first estimate was about 100 cells: 64 XNOR gates and about 21 reduction gates for the flag, the flops, and about ten gates for their enables and the pass counter's terms.
 
-- The flag's input is the mask update path up to ``mask_d``, then 64 XNOR gates and a reduction tree, an estimated 1.3 ns at slow. Each ``mask_d`` net gains one gate load.
-  Against the 2 ns that the base keeps on the mask update path, and with the flag flop capturing 0.3 ns early, the flag path keeps 2.0 - 1.3 - 0.3 = 0.4 ns at slow. On run 012 (mask update path +2.289 ns on sign-off's parasitics) it would keep about 0.7 ns.
-  The margin is thin, so the ECO run's slack for this path is recorded with the others (Layout of the revisions).
+- The flag's input is the mask update path up to the majority outputs, then 64 XNOR gates and a reduction tree, an estimated 1.3 ns at slow for the whole 64-bit tree. Each majority output gains one gate load.
+  Against the 2 ns that the base keeps on the mask update path, and with the flag flops capturing 0.3 ns early, the flag path keeps 2.0 - 1.3 - 0.3 = 0.4 ns at slow. On run 012 (mask update path +2.289 ns on sign-off's parasitics) it would keep about 0.7 ns.
+  The margin was thin, and the first layout with one flag flop on ``mask_d == mask_q`` missed it (Layout of the revisions), so the compare is split into quarters, each a 16-bit tree two levels shorter, and takes ``pass_mask`` instead of ``mask_d``.
+  ``mask_d`` also carries ``setup_valid``, whose buffered fan-out from the result bay reaches the mask register about 4 ns after the clock edge; resynthesized into the compare, it set the quarter flops' worst path (-1.3 ns before repair).
 - ``exit_check`` and the new terms of ``next_pass`` and ``finish`` run from flops through two or three gates, off the mask path. ``finish`` already reaches the sequencer from the pass bay in the base.
 
 The revision's testbench adds ``test=exit`` and ``test=exitcross``, and ``test=apb`` checks that CTRL bit 2 reads back as written.
@@ -512,7 +515,7 @@ This is kept as useful skew: it adds to the read path, which binds (about 1.3 ns
 The mask register's branch is balanced 0.3 ns past the others.
 The winner registers sit in the deepest gated subtrees, whose leaves reach 0.33 ns past their branch mean, and the mask update path must keep 2 ns for the ECOs.
 The mask register's own paths out have 1.4 ns to spare at slow.
-ECO B's flag flop extends the mask update path, but it is a spare on the pass bay's tap and captures 0.3 ns before the mask register, which its budget allows for (Designed in for the ECOs).
+ECO B's flag flops extend the mask update path, but they are spares on the pass bay's tap and capture 0.3 ns before the mask register, which its budget allows for (Designed in for the ECOs).
 
 RTL freeze
 ----------

@@ -41,23 +41,21 @@ eco-$(1)-patch: eco-$(1)-netlists
 	    --outputs $$(eco_$(1)_build)/eco_edits.tcl -- $$(ODB) flow/eco_patch.py
 
 # The revision's routed database takes the name of the base's postroute output, so that the base's own
-# final stage writes its views and reports. A revision in ECO_REPAIR goes on after a refusal that is
-# not the router's (a routed database without router violations or new antennas, but with an
-# electrical miss), to the repair stage.
+# final stage writes its views and reports. A revision in ECO_REPAIR whose routes are clean but which
+# misses an electrical limit or setup goes on to the repair stage, which the routing stage's verdict
+# file tells.
 eco-$(1)-route: eco-$(1)-patch
 	$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_route --after eco_patch \
 	    --inputs $(addprefix $(ECO_BASE)/,6_final.odb 6_final_slow.spef 6_final_fast.spef 6_final_typical.spef) \
 	    flow/eco_route.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
 	    --settings kit placement routing parasitics views timing eco --timeout 10800 \
-	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_route.tcl \
-	    $(if $(filter $(1),$(ECO_REPAIR)),|| { test -s $$(eco_$(1)_build)/13_postroute_unchecked.odb \
-	    && test ! -s $$(eco_$(1)_build)/reports/eco_drc.rpt \
-	    && ! grep -q '^Net:' $$(eco_$(1)_build)/reports/antenna_eco.txt; })
+	    --outputs $$(eco_$(1)_build)/13_postroute_unchecked.odb $$(eco_$(1)_build)/reports/eco_route_verdict.txt \
+	    -- $(if $(filter $(1),$(ECO_REPAIR)),env ECO_REPAIRABLE=1) $$(OPENROAD) flow/eco_route.tcl
 
-# Repair of the misses that refused the routed database, on its extraction (flow/eco_repair.tcl).
+# Repair of the misses that the routing stage handed over, on its extraction (flow/eco_repair.tcl).
 eco-$(1)-repair: eco-$(1)-route
-	$(if $(filter $(1),$(ECO_REPAIR)),$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_repair \
-	    --inputs $$(eco_$(1)_build)/13_postroute_unchecked.odb $$(eco_$(1)_build)/13_postroute.spef \
+	$(if $(filter $(1),$(ECO_REPAIR)),$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_repair --after eco_route \
+	    --inputs $$(eco_$(1)_build)/13_postroute_unchecked.odb $$(eco_$(1)_build)/reports/eco_route_verdict.txt \
 	    flow/eco_repair.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
 	    --settings kit placement routing parasitics timing eco postroute --timeout 10800 \
 	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_repair.tcl,@true)

@@ -513,6 +513,10 @@ def anchor(net_name, place, forbidden):
     if not distinct(value):
         return None
     names = [name for name in index.get(value.tobytes(), []) if name not in forbidden and name in layout.nets]
+    # An input port's own net is taken only where no buffered copy of it exists, since new loads on it
+    # would bypass the port buffer.
+    buffered = [name for name in names if not (layout.nets[name].driver and layout.nets[name].driver[0] == "port")]
+    names = buffered or names
     if not names:
         return None
     if net_name in names:

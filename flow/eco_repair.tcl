@@ -1,14 +1,21 @@
 source flow/common.tcl
 source flow/reroute.tcl
 
-# REPAIR OF A REFUSED ECO
-# The routing stage (flow/eco_route.tcl) refuses a revision whose routed database breaks an electrical
-# limit on its own extraction, and leaves the database (13_postroute_unchecked.odb, fillers placed) and
-# that extraction (13_postroute.spef). Here only the misses are repaired, on that extraction:
-# repair_design on the slew, capacitance and fanout violations and repair_timing on the setup paths under
-# the margin. There is no hold repair, since the revision keeps the base's hold. The changed nets are
+# REPAIR OF A ROUTED ECO
+# The routing stage (flow/eco_route.tcl) hands over a revision whose routed database breaks an electrical
+# limit or misses setup at slow on its own extraction, with the database (13_postroute_unchecked.odb,
+# fillers placed) and that extraction (13_postroute.spef). Here only the misses are repaired, on that
+# extraction: repair_design on the slew, capacitance and fanout violations and repair_timing on the setup
+# paths under the margin. There is no hold repair, since the revision keeps the base's hold. The changed nets are
 # then routed again and the database is checked as in the routing stage. Extraction needs a session of
 # its own before any routing, which is why this is a stage of its own.
+set verdict [string trim [read [open $build/reports/eco_route_verdict.txt]]]
+if {$verdict eq "accepted"} {
+    puts "eco_repair: the routing stage accepted the revision, nothing to repair"
+    exit
+}
+puts "eco_repair: $verdict"
+
 read_libraries {slow fast typical}
 read_db $build/13_postroute_unchecked.odb
 read_corner_spefs 13_postroute

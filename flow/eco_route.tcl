@@ -150,7 +150,15 @@ foreach net $changed_nets {
     rsz::repair_net_cmd $net $max_length [setting eco slew_margin] [setting eco cap_margin]
 }
 puts "eco: setup at slow [worst max slow] before repair"
+
+# Registers on spare flops behind the mask update path (ECO B's compare) lose about 0.3 ns from these
+# estimates to the routed extraction, so repair alone sees those paths tightened to a maximum delay.
+set winners [get_cells [setting timing winner_registers]*]
+set spare_pins [get_pins spare_*flop*/D]
+set_max_delay [setting eco spare_flop_repair_delay] -from $winners -to $spare_pins
 repair_timing -setup -setup_margin [setting eco setup_margin] -repair_tns 100
+unset_path_exceptions -from $winners -to $spare_pins
+puts "eco: setup at slow [worst max slow] after repair"
 global_connect
 check_supply_pins
 legalize_new $original
@@ -202,6 +210,7 @@ set route_start [clock seconds]
 set problems [reroute $nets $antennas_before eco [setting eco route_iterations] [setting eco violation_rounds] \
     [branches $original $nets]]
 set route_minutes [expr {([clock seconds] - $route_start) / 60}]
+set routing_problems $problems
 step routing
 
 # Diodes from the antenna rounds count as added cells.
@@ -235,7 +244,6 @@ if {[llength $electrical_new]} {
 
 # SUMMARY
 # The mask update path, and the spare flops that took a register, on the corner-scaled extraction.
-set winners [get_cells [setting timing winner_registers]*]
 set mask_pins [get_pins [setting timing mask_register]*/D]
 set spare_pins {}
 foreach name [lsearch -all -inline $spares_used spare_*flop*] {
@@ -267,7 +275,23 @@ puts $summary [format "%-26s %10s" electrical_base [llength $electrical_base]]
 close $summary
 puts [exec cat $reports/eco_summary.txt]
 step "checks"
+
+# VERDICT
+# A revision that has a repair stage (ECO_REPAIRABLE) is handed to it, rather than refused, when its
+# routes and antennas are clean but an electrical limit or setup at slow is missed. The verdict file
+# tells that stage which case it has, so that this stage keeps its stamp either way.
+set verdict [open $reports/eco_route_verdict.txt w]
+file delete $build/13_postroute.odb
+set setup [worst max slow]
+if {[info exists ::env(ECO_REPAIRABLE)] && ![llength $routing_problems] && ([llength $electrical_new] || $setup < 0)} {
+    puts $verdict "repair: [llength $electrical_new] new electrical violations, setup at slow $setup ns"
+    close $verdict
+    exit
+}
 if {[llength $problems]} {
+    close $verdict
     error "eco: the database is refused\n[join $problems \n]"
 }
-file rename -force $build/13_postroute_unchecked.odb $build/13_postroute.odb
+puts $verdict "accepted"
+close $verdict
+file copy -force $build/13_postroute_unchecked.odb $build/13_postroute.odb
