@@ -7,7 +7,7 @@ The chip carries one instance in the strip between the motion estimator and the 
 Ports, fields and registers are specified in the interface note, and the floorplan and clocking inside the block in the plan.
 
 Figures below name their source.
-They come from run 019, the base built from a clean clone, and its sign-off run (README). Run 020 rebuilt the base from a clean clone with the same databases, bit for bit, and the same sign-off figures; the ECO revisions' figures are run 020's.
+They come from run 019, the base built from a clean clone, and its sign-off run (README). Runs 020 and 021 rebuilt the base from clean clones with the same databases, bit for bit, and the same sign-off figures; the ECO revisions' figures are run 021's.
 
 Outline, layers and keep-outs
 -----------------------------
@@ -359,7 +359,7 @@ Three revisions are built from the same routed base, and each has its own set of
      - Passes stop when a pass leaves the mask unchanged, while CTRL bit 2 is set.
      - CTRL bit 2, reserved in the base, enables the early exit. With it set, a block can run fewer passes (out_data[103:102]) and leave sooner. With it clear, passes run as in the base.
 
-Both ECOs are scripts on the routed base that add or move at most 400 cells (new gates beside their loads, and spare scan flops, already on clock leaves and in chains, for ECO B's six registers) and leave the clock tree untouched (plan, Designed in for the ECOs, and Layout of the revisions).
+Both ECOs are scripts on the routed base that add or move at most 400 cells (new gates beside their loads, and spare scan flops, already on clock leaves and in chains, for ECO B's nine registers) and leave the clock tree untouched (plan, Designed in for the ECOs, and Layout of the revisions).
 The outline, pins and supply straps stay as in the base, so the abstract of each revision should equal the base's.
 Software must know the revision, since the base ignores writes to CTRL bit 2 and reads it as 0.
 
@@ -435,7 +435,7 @@ What was not checked
 
 - The views were not compared against flat timing at a chip level, since no chip netlist exists. The models were compared with the block's own flat timing only at a few ports (out_valid, win_valid, win_data[0], me_data[0], out_ready, apb_sel), in run 012.
 - The models have no derates, and their input hold arcs miss up to 0.20 ns of the block's internal OCV at slow (see Timing views).
-- ECO A's views of run 020 were read alone: its abstract is byte for byte the base's, and scripts/views_check.tcl on them gives setup +0.149 ns at slow and hold +0.022 ns at fast, equal to its sign-off. ECO B's views were written in run 020 from a database that is not signed off (its flag path misses setup by 0.161 ns at slow), so its timing models carry that miss; they were not read back.
+- The ECO revisions' views were read alone. ECO A's (run 020, the same database in run 021): the abstract is byte for byte the base's, and scripts/views_check.tcl gives setup +0.149 ns at slow and hold +0.022 ns at fast, equal to its sign-off. ECO B's (run 021): the abstract is byte for byte the base's, and scripts/views_check.tcl gives setup +0.225 ns at slow and hold +0.022 ns at fast, equal to its sign-off.
 - The block's static drop was measured with its supply fed over all its TopMetal1 pin shapes, not at the crossings of the chip's TopMetal2 straps.
 - The SPEF copies with a scaled C_UNIT were read back only by OpenSTA.
 - The GDS and the abstract were not checked against each other beyond the pin sides. A chip-level DRC and LVS with the block in place has not been run.

@@ -347,7 +347,7 @@ The mean latency falls by 33 cycles, but throughput gains only 7 cycles a block,
 Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``; the figures are run 020's, where the base is bit for bit run 019's (runs/020-release.rst).
+Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``; the figures are run 021's, where the base is bit for bit run 019's (runs/021-release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -357,28 +357,28 @@ Both revisions are laid out on the base's final database by ``make eco-a-layout`
      - ECO B
    * - changed points
      - 64 (the data of the mask register)
-     - 21 points: clock, data and reset pin of the six new registers, and the data of u_engine.next_pass_q, the sequencer's result_valid and bit 2 of the APB read data
-   * - cells added / resized / removed (ECO stage)
+     - 30 points: clock, data and reset pin of the nine new registers, and the data of u_engine.next_pass_q, the sequencer's result_valid and bit 2 of the APB read data
+   * - cells added / resized / removed (ECO stages)
      - 66 / 0 / 257 (64 buffers and 2 antenna diodes; the old tie logic of the 64 pixels is removed)
-     - routing stage 291 / 3 / 8 (247 before routing, 44 antenna diodes); repair stage 25 / 15 / 0
+     - routing stage 237 / 1 / 10 (214 before routing, 23 antenna diodes); repair stage 23 / 4 / 0
    * - sign-off's eco_cells (added plus moved, at most 400)
      - 64
-     - 275 (272 added, 3 moved)
+     - 239 (237 added, 2 moved)
    * - spare cells used
      - none
-     - the six spare flops (two pclk by the register file, four clk in the pass bay); no spare gate
+     - nine spare flops (two pclk by the register file, seven clk in the pass bay); no spare gate
    * - nets routed again
      - 548 (467 on the base's guides with branches), 23 minutes
-     - 473 (215 on the base's guides with branches), 89 minutes; then 119 in the repair stage
-   * - mask update path at slow (ECO stage, corner-scaled extraction)
+     - 402 (178 on the base's guides with branches), 26 minutes; then 58 in the repair stage
+   * - mask update path at slow (final stage, corner-scaled extraction)
      - +2.361 ns
-     - +1.880 ns (the base: +2.399 ns)
+     - +1.946 ns (the base: +2.399 ns)
    * - worst setup at slow / hold at fast (sign-off)
      - +0.149 / +0.022 ns
-     - -0.161 / +0.023 ns (final stage); the flag path misses
+     - +0.225 / +0.022 ns; the worst setup path is a flag flop's
    * - sign-off
      - SIGNOFF PASS bbe_eco_a: 30 passed
-     - SIGNOFF FAIL: slack (the flag path) and electrical (two APB inputs unbuffered); 28 checks pass
+     - SIGNOFF PASS bbe_eco_b: 30 passed
 
 ECO A takes no spare: the patched netlist's new vote of each pixel, ``pixel_less``, already exists in the base as the comparator's output, so the patch re-drives each of the 64 ``pixel_foreground`` nets from it through a buffer, and the base's OR gates and the equality logic behind them lose their loads and are removed.
 The spares hold no buffer.
@@ -388,9 +388,16 @@ A first layout on spare gates (59 from the mask cluster) did not route: the clus
 The ECO stage now takes no spare gate (setting eco.spare_gates) and places the new gates beside their loads with two free sites on each side (eco.padding).
 Each changed net whose driver stayed in place keeps the base's guides and gains branches to its new pins, since the 64 mask bits, rerouted on new guides over up to six macros, had left 14,518 violations after the router's first pass.
 
-ECO B then routed clean, but its flag path misses setup at slow by 0.161 ns after two runs of the repair stage on the routed database (runs/020-release.rst).
-From ``mask_d`` to the flag flop the compare and 64-bit reduction take 2.43 ns in six gates (o21ai, a22oi, nand4, nor4, nand4, nor4, drive 1 and 2, transitions up to 0.5 ns) and 0.46 ns of setup time at the flop, against the 1.3 ns budgeted above, and the mask update path itself keeps 1.880 ns, 0.52 ns less than in the base (each ``mask_d`` net now also drives a compare gate; how the 0.52 ns divides between that load and the rerouting was not examined).
-The flag path's margin of 0.4 ns was thin, as the review found (case 18); what is left is a faster compare tree (two-input gates of higher drive, from a synthesis of the patched RTL mapped for delay, or an own tree), and the repair of the path's drivers.
+That layout, with one flag flop on ``mask_d == mask_q``, routed clean in run 020 but missed setup at slow by 0.161 ns after two runs of the repair stage (runs/020-release.rst).
+From ``mask_d`` to the flag flop the compare and 64-bit reduction took 2.43 ns in six gates (o21ai, a22oi, nand4, nor4, nand4, nor4, drive 1 and 2, transitions up to 0.5 ns) against the 1.3 ns budgeted above.
+Two changes of the revision's RTL answer it (ECO B above):
+
+- Each quarter of the mask has its own flag flop, so each tree is two levels shorter, and the AND of the four follows the flops. The pass counter reads the flag in the same cycle as before, so the revision's bench figures are unchanged.
+- The compare takes ``pass_mask`` instead of ``mask_d``. Synthesis had folded the compare with the mask register's input multiplexer, so the quarter flops' worst path came through ``setup_valid``, whose buffered fan-out from the result bay arrives about 4 ns after the clock edge (-1.34 ns on placement estimates before repair; with ``pass_mask`` the worst path of the whole design read -0.02 ns there).
+
+On the routed database the flag flops lose about 0.3 ns against the placement estimates, so the ECO stage's repair sees the paths from the winner registers to the spare flops tightened to 6.95 ns (setting eco.spare_flop_repair_delay), and only for the repair.
+The routing stage left setup at +0.085 ns and one SRAM output over its capacitance limit (u_bank_e1 A_DOUT[18], 0.07 pF against 0.06, on a net that the ECO did not change but whose neighbours it rerouted), and the repair stage took both, to +0.225 ns and no electrical miss.
+The patch also takes a buffered net where an input port's own net carries the same value, since two new cells of the CTRL write and read-back had been connected to apb_addr[3] and apb_wdata[2] ahead of their port buffers.
 
 Cycle budget
 ------------

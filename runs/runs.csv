@@ -19,3 +19,5 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 017,e04ba4b,"routed; repair on the routed database refused (adjustments 0.3/0.2/0/0, clean clone of 3b27f5c)",-0.012 (flow; scaled extraction),-0.012,+0.062,4,0,,017-route-time.rst
 018,e04ba4b,"routed; repair on the routed database refused twice on diode fan-out (adjustments 0.5/0.35/0/0, clean clone of 2e6c414)",+0.156 (flow; scaled extraction),0,+0.022,0,0,,017-route-time.rst
 019,e04ba4b,"routed, GDS, views, full sign-off PASS (clean clone of 5315434, repair stage on at dccfda6)",+0.156 (sign-off),0,+0.022 (sign-off),0,0,874078,019-signoff.rst
+020,e04ba4b,"base bit for bit run 019 and ECO A signed off and released; ECO B routed but SIGNOFF FAIL on its flag path (clean clone of f8d97d1)",+0.156 (sign-off; ECO B -0.161),0,+0.022 (sign-off),0,0,874078,020-release.rst
+021,e04ba4b,"base and ECO A bit for bit run 020; ECO B with quarter flags signed off; all three released (clean clone of b282b59, make signoff at c01ca10 and ab2ded1)",+0.156 (sign-off; ECO B +0.225),0,+0.022 (sign-off),0,0,874078,021-release.rst

@@ -36,17 +36,17 @@ bbe_eco_b,bench_early_exit_latency_cycles,137
 bbe_eco_b,bench_early_exit_mean_latency_cycles,98
 bbe_eco_b,bench_latency_cycles,131
 bbe_eco_b,bench_mean_latency_cycles,130.9
-bbe_eco_b,cell_area_um2,877420
+bbe_eco_b,cell_area_um2,876934
 bbe_eco_b,core_area_um2,2.74072e+06
 bbe_eco_b,die_area_um2,2.82522e+06
-bbe_eco_b,eco_cells,275
-bbe_eco_b,excepted_endpoints,2632
+bbe_eco_b,eco_cells,239
+bbe_eco_b,excepted_endpoints,2642
 bbe_eco_b,exceptions,10
-bbe_eco_b,hold_slack_ns,0.022624
+bbe_eco_b,hold_slack_ns,0.021691
 bbe_eco_b,max_delays_ns,7.407
 bbe_eco_b,period_ns,7.407
-bbe_eco_b,power_mw,68.1434
-bbe_eco_b,setup_slack_ns,-0.161183
-bbe_eco_b,synth_cells,22682
-bbe_eco_b,timed_endpoints,31123
-bbe_eco_b,wire_length_um,3.81447e+06
+bbe_eco_b,power_mw,68.1397
+bbe_eco_b,setup_slack_ns,0.224571
+bbe_eco_b,synth_cells,22659
+bbe_eco_b,timed_endpoints,31137
+bbe_eco_b,wire_length_um,3.79938e+06

@@ -12,38 +12,40 @@ Signal wires and the supply grid are left out; the global-route congestion map i
 ## Status
 
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
-Run 020 built the base and both ECO revisions from a clean clone with an empty build folder, by `make signoff SIGNOFF_FLAGS=--record` at f8d97d1, with 0e045fe pulled in before the ECO stages; ECO B's layout ran again on its own at 10d38da, in the same clone, and its repair stage, final stage, views and sign-off ran by their stage commands up to 04fc359 (runs/020-release.rst).
-The base's databases are bit for bit run 019's (runs/019-signoff.rst).
-Sign-off verdicts of run 020; for bbe and bbe_eco_a the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, correlation, SRAM pins) pass on the revision's final database, and on bbe_eco_b they pass too (its exit status is sign-off's FAIL):
+Run 021 built the base and both ECO revisions from a clean clone with an empty build folder: `make flow` at b282b59, then `make signoff SIGNOFF_FLAGS=--record` at c01ca10, which found every base stage up to date, since c01ca10 changes no file that a base stage reads; ab2ded1 (signoff/pending emptied) was pulled in before ECO B's sign-off (runs/021-release.rst).
+The base's databases are bit for bit run 019's (runs/019-signoff.rst), and ECO A's final database is bit for bit run 020's.
+Sign-off verdicts of run 021; on each revision the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, correlation, SRAM pins) pass too:
 
     SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS bbe_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF FAIL bbe_eco_b (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS bbe_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Release runs (`signoff run signoff/NAME.toml --release`) on the same databases:
 
     SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
-    ECO B: not run, since it is not signed off
+    SIGNOFF PASS bbe_eco_b: 31 passed; not applicable: rebuilt, levels, faults
 
-The base and ECO A are signed off and released. ECO B is not signed off: it routes clean, but its flag path (the early-exit compare of the 64 mask bits into u_engine.u_assign.mask_unchanged) misses setup at slow by 0.161 ns after two runs of the repair stage on its routed database, and its rows are in signoff/pending (plan, Layout of the revisions; runs/020-release.rst).
-The release is tagged v1.1 on the commit that records run 020: the base and ECO A signed off and released, ECO B open. v1.0 (e814c15) held the same base and the earlier ECO A.
+All three revisions are signed off and released, and signoff/pending is empty.
+A second `make eco-a-layout eco-b-layout` in the clone found every stage up to date.
+ECO B's compare registers each quarter of the mask in a spare flop of its own and takes the mask that a pass loads, where the plan's first form had one flag flop on ``mask_d == mask_q``, which missed setup by 0.161 ns in run 020 (plan, ECO B and Layout of the revisions).
+The release is tagged v1.2 on the commit that records run 021. v1.1 (b282b59) held the base and ECO A with ECO B open, and v1.0 (e814c15) the same base and an earlier ECO A.
 
 | target | specification | base | ECO A | ECO B | commit, run |
 |---|---|---|---|---|---|
 | cycles per block, sustained | at most 160 | 124 | 124 | 124 (bit 2 clear), 117.3 (set) | e04ba4b and eco/, bench `test=workload`, `test=exit` |
 | latency, last window beat to result | at most 170 cycles | 131 | 131 | 131 (clear), 137 worst and 98.0 mean (set) | same |
-| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | +0.149 ns | -0.161 ns (the flag path; the rest +0.283 ns) | run 020, sign-off of each revision |
-| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | +0.023 / +0.043 / +0.084 ns | run 020, sign-off (fast) and the ECO stage |
-| mask update path setup at slow | at least 2 ns | +2.399 ns | +2.361 ns | +1.880 ns | run 020, final or ECO stage on sign-off's corner parasitics |
-| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | the same | +0.023 ns at fast (final stage) | run 020, `scripts/sram_pins.py` on sign-off's tables |
+| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | +0.149 ns | +0.225 ns (a flag flop) | run 021, sign-off of each revision |
+| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | run 021, sign-off (fast) and the final stage |
+| mask update path setup at slow | at least 2 ns in the base, kept for the ECOs | +2.399 ns | +2.361 ns | +1.946 ns | run 021, final stage on sign-off's corner parasitics |
+| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | the same | the same | run 021, `scripts/sram_pins.py` on sign-off's tables |
 | port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched (sign-off's frozen check) | clock tree untouched | `scripts/clock_skew.py` |
 | clock slew | at most 150 ps at typical | met | met | met (sign-off) | sign-off |
-| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | no miss; but apb_addr[3] and apb_wdata[2] reach new cells without their port buffers (pending) | sign-off |
+| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | no miss; every port reaches logic through its buffer | sign-off |
 | DRC, LVS, antenna, router markers | none | none | none | none (sign-off) | sign-off |
 | equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | pass, against the patched RTL (sign-off) | sign-off |
-| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW | 68.1 mW; 0.09% (sign-off) | sign-off |
-| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 275 (sign-off's eco_cells: 272 added, 3 moved; 7 resized, 8 removed; its stages count 316 added with 44 antenna diodes) | sign-off goal eco_cells |
+| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW | 68.1 mW; 0.09% on VDD, 0.04% on VSS | sign-off |
+| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 239 (sign-off's eco_cells: 237 added, 2 moved; 4 resized, 10 removed; its stages count 260 added with 23 antenna diodes) | run 021, sign-off goal eco_cells |
 | outline, pins, pin order, clock tree | kept by the ECOs | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept (sign-off's frozen check) | sign-off's frozen check |
 | cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 33,867 routed | | | run 019 |
 | scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | the base's chains shift | the base's chains shift | `scripts/scan_shift.py` |
@@ -53,16 +55,16 @@ The release is tagged v1.1 on the commit that records run 020: the base and ECO 
 
 The size check passes: the specification's 31,000 cells was a first estimate, which the plan corrects to about 23,000 (plan, Size and outline).
 
-Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt; run 020's base is the same database.
+Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt; run 021's base is the same database. ECO B's worst setup path at slow, into a quarter flag flop, is in runs/021-eco-b-flag-path.txt.
 The worst setup path runs from the engine sequencer's word select in the control bay to the accumulator in the pass bay, 1.4 mm, and the worst hold endpoint is an SRAM data input of u_bank_w2.
 
 Open items:
-- ECO B (signoff/pending): its flag path misses setup at slow by 0.161 ns, and two of its new cells take APB inputs from the port nets, before the port buffers. Left to do: a faster compare and reduction (the six new gates after mask_d take 2.43 ns at slow against the 1.3 ns budgeted), port nets kept out of the patch's sources, and then its sign-off and release runs.
-- ECO B's routing stage refuses a database that only misses an electrical limit, and a revision in ECO_REPAIR goes on to the repair stage; but a refused stage leaves no stamp, so a second `make eco-b-layout` routes ECO B again (89 minutes). In run 020 the repair stage and the stages after it ran by their own commands for that reason.
-- The ECO revisions were built in run 020 at f8d97d1 and 0e045fe (ECO A) and up to 04fc359 (ECO B's repair, final, views and sign-off); the later commits changed flow/final.tcl (its long-path report only) and added the repair stage, so a `make signoff` at this commit would run the base's and ECO A's final stages again. That rerun was not made.
+- ECO B's repair stage repairs setup to a margin of 0.3 ns over the whole design, not only on the paths that the ECO changed, so in run 021 it also resized four cells and moved two buffers of the base on accumulator paths that had +0.156 ns. Sign-off counts the two moves among the 239 cells.
+- ECO B's mask update path keeps +1.946 ns at slow, below the 2 ns that the base keeps for the ECOs, since each majority output now also drives a compare gate. That reserve exists for the ECOs; no later change is planned on this path.
+- The release runs were made on run 021's databases. The commits after ab2ded1 change documents and run records only, so `make signoff` at the release commit would rerun no layout stage, only the sign-off runs themselves; that was not tried.
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
-- The ECO stage's routing of ECO B takes long passes of the router ("guides tiles"), one of them 20 minutes on 4 threads, with a worker of up to 10 GB; why that pass is so slow was not examined.
-- The spare gates (about 200 beside the mask register and pass counter) serve neither ECO: ECO A needs only buffers, and ECO B's compare tree did not route on the abutted spare cluster (plan, Layout of the revisions). The spare flops serve ECO B.
+- ECO B's first form (one flag flop, run 020) took long router passes ("guides tiles", one of 20 minutes on 4 threads, with a worker of up to 10 GB); the current form routed in 26 minutes. Why those passes were so slow was not examined.
+- The spare gates (about 200 beside the mask register and pass counter) serve neither ECO: ECO A needs only buffers, and ECO B's compare tree did not route on the abutted spare cluster (plan, Layout of the revisions). Nine of the twelve spare flops serve ECO B.
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
   - 93, the loader's pin-register relation bit stuck at 1: a window that the age rule will discard then waits for the engine's last 8 cycles, which moves win_ready by a few cycles but no result, order or count. The specification gives no cycle for the age decision.
   - 98 and 103, the vector line's read-capture enable: the line data is used only in the setup cycle after a block's start, and that capture happens with and without the mutant.
@@ -97,7 +99,7 @@ The test command, which CI runs:
 
 It runs the model's self-test, `signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement and repair (`make report image`), sign-off's early checks on the placed database and `scripts/check_floorplan.py`.
 
-`make gds` builds the routed database and GDS in `build/bbe` (92 minutes to the views on 4 and 6 threads in run 020, half of it in detailed routing and a further 27 minutes in the repair on the routed database).
+`make gds` builds the routed database and GDS in `build/bbe` (70 minutes to the views on 4 and 6 threads in run 021, 36 of them in detailed routing and 20 in the repair on the routed database).
 `make eco-a-layout` and `make eco-b-layout` lay out each ECO revision on the base's final database, in `build/eco_a` and `build/eco_b`, up to its GDS and views (`make eco-a-bench`, `eco-a-function` and the ECO B targets run the patched bench and function checks).
 `make signoff` builds the base, then signs it off while both ECOs are laid out side by side, and signs off each ECO when its layout is done; each sign-off is followed by the project's checks on that revision (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off, SRAM pins). `make signoff-bbe_eco_b` (and so on) does one revision.
 `make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model and SPEF for each corner, the LEF abstract, netlist, GDS and an SDC for each mode), `make image-routed` the routed picture and `make congestion` the global-route congestion map.
