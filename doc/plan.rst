@@ -240,7 +240,7 @@ As in the base, the mask register loads the block's first mask at setup, in the 
 When pass 1's new mask loads, the register therefore holds the block's own first mask, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
 Four flag flops compare the mask that a pass loads (the smoothed votes ORed with ``same_candidate``, ``pass_mask``) with ``mask_q`` in every cycle, a quarter of the bits each, and their AND is the mask-unchanged flag (``mask_unchanged``).
 Only the load at the end of a pass (``assign_enable``) sets ``exit_check``, and only when that pass is not the last by the base's own term (``final_pass``, with PASSES 0 counted as 1).
-In the cycle of such a load ``setup_valid`` is low, so ``pass_mask`` is what the register loads.
+In the cycle of such a load ``setup_valid`` is low, so ``pass_mask`` is what the register loads: a setup in that cycle would replace the pass's new mask in the base too. This rests on the base's sequencing and the benches that pass on it; no assertion in the testbench checks it.
 The load at setup never sets it, so nothing is decided before matching.
 In the cycle after such a load ``exit_check`` raises ``finish`` when the flag is set or ``next_pass`` when it is clear.
 Each later pass therefore starts three cycles later with the bit set, and a block that stops ends a cycle after its last mask load.
