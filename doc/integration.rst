@@ -286,6 +286,7 @@ Timing views
 ------------
 
 One timing model is written for each corner, each in a session of its own, because with several corners loaded a fast view can take the slow corner's clock-to-output and hide hold misses at the chip level.
+In run 021's base views the clock-to-output arc of out_valid (rise, over the load table) is 1.59 to 2.13 ns in the fast model, 2.29 to 3.13 ns in the typical one and 3.57 to 4.90 ns in the slow one, so each model carries its own corner's delays.
 
 .. list-table::
    :header-rows: 1
