@@ -2,6 +2,7 @@ import os
 import sys
 from pathlib import Path
 
+import numpy as np
 import odb
 
 sys.path.insert(0, str(Path(__file__).parent))
@@ -15,128 +16,280 @@ odb.read_db(db, str(build / "7_global.odb"))
 block = db.getChip().getBlock()
 dbu = db.getTech().getDbUnitsPerMicron()
 row_height = block.getRows()[0].getSite().getHeight()
+die = block.getDieArea()
+
+
+def fail(message):
+    sys.exit(f"spares: {message}")
 
 
 def master(name):
     found = db.findMaster(name)
     if found is None:
-        sys.exit(f"spares: no cell {name} in the libraries")
+        fail(f"no cell {name} in the libraries")
     return found
 
 
 def port_net(name):
     bterm = block.findBTerm(name)
     if bterm is None or bterm.getNet() is None:
-        sys.exit(f"spares: port {name} is missing or drives nothing")
+        fail(f"port {name} is missing or drives nothing")
     return bterm.getNet()
-
-
-def centre(pattern):
-    """Mean location of the cells whose names start with the pattern."""
-    points = [inst.getLocation() for inst in block.getInsts() if inst.getName().startswith(pattern)]
-    if not points:
-        sys.exit(f"spares: no cell matches {pattern}")
-    return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
 
 
 def bay_group(name):
     group = block.findGroup(f"bay_{name}")
-    if group is None:
-        sys.exit(f"spares: no fence for bay {name}")
+    if group is None or group.getRegion() is None:
+        fail(f"no fence for bay {name}")
     return group
 
 
-class Ties:
-    """Tie cells beside a cluster, each driving at most the fanout limit."""
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
-    def __init__(self, prefix, location, group):
-        self.prefix, self.location, self.group = prefix, location, group
-        self.nets = {}
-        self.count = 0
 
-    def net(self, level):
-        net, loads = self.nets.get(level, (None, 0))
-        if net is None or loads == spares["tie_fanout"]:
-            cell = "sg13g2_tiehi" if level else "sg13g2_tielo"
-            name = f"{self.prefix}_tie{'hi' if level else 'lo'}_{self.count}"
-            inst = odb.dbInst_create(block, master(cell), name)
-            place(inst, self.location, self.count, self.group)
-            net = odb.dbNet_create(block, f"{name}_net")
-            inst.findITerm("L_HI" if level else "L_LO").connect(net)
-            held.extend((inst, net))
-            self.count += 1
+# TILES
+# Routing demand is estimated on the global placement by spreading each net's half-perimeter evenly over
+# its bounding box (RUDY), and cell area is counted where each cell stands. A group goes to the tile
+# with the least of both near where it is wanted.
+tile = int(spares["tile"] * dbu)
+columns = -(-die.xMax() // tile)
+rows = -(-die.yMax() // tile)
+demand = np.zeros((rows, columns))
+cell_area = np.zeros((rows, columns))
+blocked = np.zeros((rows, columns), dtype=bool)
+
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    points = [centre(iterm.getInst()) for iterm in net.getITerms()]
+    for bterm in net.getBTerms():
+        box = bterm.getBBox()
+        points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
+    if len(points) < 2:
+        continue
+    xs, ys = [x for x, _ in points], [y for _, y in points]
+    width, height = max(max(xs) - min(xs), tile), max(max(ys) - min(ys), tile)
+    demand[min(ys) // tile:max(ys) // tile + 1, min(xs) // tile:max(xs) // tile + 1] += \
+        (width + height) / dbu * tile * tile / (width * height)
+
+for inst in block.getInsts():
+    box = inst.getBBox()
+    if inst.getMaster().isBlock():
+        blocked[max(box.yMin() // tile, 0):box.yMax() // tile + 1, max(box.xMin() // tile, 0):box.xMax() // tile + 1] = True
+        continue
+    x, y = centre(inst)
+    cell_area[y // tile, x // tile] += box.getDX() * box.getDY()
+cell_area /= tile * tile
+
+# PIN EDGES
+# No group stands in front of a macro's pin edge, where the macro's pins climb through every layer.
+keepout = int(spares["keepout"] * dbu)
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        continue
+    box = inst.getBBox()
+    pins = [iterm.getBBox() for iterm in inst.getITerms()
+            if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
+    if not pins:
+        continue
+    x = sum((pin.xMin() + pin.xMax()) // 2 for pin in pins) // len(pins)
+    y = sum((pin.yMin() + pin.yMax()) // 2 for pin in pins) // len(pins)
+    gaps = {"west": x - box.xMin(), "east": box.xMax() - x, "south": y - box.yMin(), "north": box.yMax() - y}
+    side = min(gaps, key=gaps.get)
+    x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    if side == "west":
+        x0, x1 = x0 - keepout, x0
+    elif side == "east":
+        x0, x1 = x1, x1 + keepout
+    elif side == "south":
+        y0, y1 = y0 - keepout, y0
+    else:
+        y0, y1 = y1, y1 + keepout
+    blocked[max(y0 // tile, 0):y1 // tile + 1, max(x0 // tile, 0):x1 // tile + 1] = True
+
+
+def bay_tiles(name):
+    """Tiles that lie wholly inside the bay's fence, two tiles clear of its edges."""
+    inside = np.zeros((rows, columns), dtype=bool)
+    for box in bay_group(name).getRegion().getBoundaries():
+        first_column, first_row = -(-box.xMin() // tile) + 2, -(-box.yMin() // tile) + 2
+        last_column, last_row = box.xMax() // tile - 3, box.yMax() // tile - 3
+        if last_column >= first_column and last_row >= first_row:
+            inside[first_row:last_row + 1, first_column:last_column + 1] = True
+    return inside & ~blocked
+
+
+# WANTED PLACES
+# The cells that a set serves are split into as many clusters as the set has groups (k-means, seeded
+# deterministically from the farthest points), and each group is wanted at its cluster's centre.
+def clusters(points, count):
+    points = np.array(points, dtype=float)
+    seeds = [points[np.argmin(((points - points.mean(axis=0)) ** 2).sum(axis=1))]]
+    while len(seeds) < count:
+        nearest = np.min([((points - seed) ** 2).sum(axis=1) for seed in seeds], axis=0)
+        seeds.append(points[np.argmax(nearest)])
+    means = np.array(seeds)
+    for _ in range(50):
+        labels = np.argmin([((points - mean) ** 2).sum(axis=1) for mean in means], axis=0)
+        updated = np.array([points[labels == index].mean(axis=0) if (labels == index).any() else means[index]
+                            for index in range(count)])
+        if np.allclose(updated, means):
+            break
+        means = updated
+    return sorted((int(x), int(y)) for x, y in means)
+
+
+def served(entry):
+    group = bay_group(entry["bay"])
+    patterns = entry.get("near", [])
+    insts = [inst for inst in group.getInsts()
+             if not patterns or inst.getName().startswith(tuple(patterns))]
+    if not insts:
+        fail(f"set {entry['name']} serves no cell")
+    return [centre(inst) for inst in insts]
+
+
+taken = np.zeros((rows, columns), dtype=bool)
+spacing = int(spares["spacing"] * dbu) // tile
+search = int(spares["search"] * dbu) // tile
+
+
+def choose_tile(wanted, allowed, limit):
+    """The free tile within reach with the least demand and cell area, each against the bay's median,
+    where the full reach counts as much as twice the median load."""
+    row, column = wanted[1] // tile, wanted[0] // tile
+    free = allowed & ~taken
+    rows_near = slice(max(row - search, 0), row + search + 1)
+    columns_near = slice(max(column - search, 0), column + search + 1)
+    candidates = np.argwhere(free[rows_near, columns_near])
+    if not len(candidates):
+        fail(f"no free tile within {spares['search']} um of {wanted[0] / dbu:.0f}, {wanted[1] / dbu:.0f} um")
+    candidates += [rows_near.start, columns_near.start]
+    distance = np.hypot(candidates[:, 0] - row, candidates[:, 1] - column)
+    load = demand[candidates[:, 0], candidates[:, 1]] / limit[0] + cell_area[candidates[:, 0], candidates[:, 1]] / limit[1]
+    pick = candidates[np.argmin(load + 2 * distance / search)]
+    taken[max(pick[0] - spacing, 0):pick[0] + spacing + 1, max(pick[1] - spacing, 0):pick[1] + spacing + 1] = True
+    return int(pick[0]), int(pick[1])
+
+
+# GROUPS
+# Cells stand in columns at a fixed pitch around the tile's centre, and legalization (with padding on
+# each spare) later moves them onto free sites nearby. Every gate input is tied low by the group's own
+# tie cells, a flop's reset is tied inactive, and antenna diodes hang on the low tie nets, from which an
+# ECO can take them. One low and one high tie cell of each group drive nothing, for ECOs that need a
+# constant.
+scan_enable = port_net(config["scan"]["enable_port"])
+supplies = {"POWER": block.findNet("VDD"), "GROUND": block.findNet("VSS")}
+if not all(supplies.values()):
+    fail("the supply nets VDD and VSS are missing")
+column_pitch = int(spares["column_pitch"] * dbu)
+created = []
+held = []
+report = []
+
+
+class Group:
+    def __init__(self, prefix, location, bay):
+        self.prefix, self.location, self.bay = prefix, location, bay
+        self.index = 0
+        self.tie_nets = {}
+
+    def place(self, inst):
+        column = self.index % spares["columns"] - spares["columns"] // 2
+        row = self.index // spares["columns"] - 2
+        inst.setLocation(self.location[0] + column * column_pitch, self.location[1] + row * row_height)
+        inst.setPlacementStatus("PLACED")
+        self.bay.addInst(inst)
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind in supplies:
+                iterm.connect(supplies[kind])
+        self.index += 1
+
+    def cell(self, master_name, name):
+        inst = odb.dbInst_create(block, master(master_name), f"{self.prefix}_{name}")
+        self.place(inst)
+        created.append(inst)
+        return inst
+
+    def tie(self, level, counted=True):
+        net, loads = self.tie_nets.get(level, (None, 0))
+        if net is None or (counted and loads == spares["tie_fanout"]):
+            count = sum(1 for inst in created if inst.getName().startswith(f"{self.prefix}_tie"))
+            cell = self.cell("sg13g2_tiehi" if level else "sg13g2_tielo", f"tie{'hi' if level else 'lo'}_{count}")
+            net = odb.dbNet_create(block, f"{cell.getName()}_net")
+            cell.findITerm("L_HI" if level else "L_LO").connect(net)
+            held.extend((cell, net))
             loads = 0
-        self.nets[level] = (net, loads + 1)
+        self.tie_nets[level] = (net, loads + (1 if counted else 0))
         return net
 
 
-def place(inst, location, index, group):
-    """Cells of a cluster fill a block of eight columns at 6 um around its centre; legalization
-    later moves them onto free sites nearby."""
-    column, row = index % 8 - 4, index // 8 - 4
-    inst.setLocation(location[0] + column * 6 * dbu, location[1] + row * row_height)
-    inst.setPlacementStatus("PLACED")
-    group.addInst(inst)
+counts = {}
+for entry in spares["set"]:
+    bay = bay_group(entry["bay"])
+    allowed = bay_tiles(entry["bay"])
+    if not allowed.any():
+        fail(f"bay {entry['bay']} has no tile for spares")
+    limit = (np.median(demand[allowed]), max(np.median(cell_area[allowed]), 1e-3))
+    kind = spares["kinds"][entry["kind"]]
+    for number, wanted in enumerate(clusters(served(entry), entry["groups"])):
+        row, column = choose_tile(wanted, allowed, limit)
+        location = (column * tile + tile // 2, row * tile + tile // 2)
+        group = Group(f"spare_{entry['name']}_{number}", location, bay)
+        first = len(created)
 
+        for cell_name, count in kind.items():
+            for index in range(count):
+                inst = group.cell(cell_name, f"{cell_name.removeprefix('sg13g2_')}_{index}")
+                for iterm in inst.getITerms():
+                    if iterm.isInputSignal():
+                        iterm.connect(group.tie(0))
+                held.append(inst)
+                counts[(entry["bay"], cell_name)] = counts.get((entry["bay"], cell_name), 0) + 1
 
-# CLUSTERS
-# Each cluster holds gates, whose inputs are tied low and whose outputs are open, and scan flops on the
-# root clock net of their domain. The flops have D tied low and reset tied inactive. They are not
-# dont_touch, so that the tree builder can put them on its leaves.
-scan_enable = port_net(config["scan"]["enable_port"])
-created = []
-held = []
-for cluster in spares["cluster"]:
-    location = centre(cluster["near"])
-    group = bay_group(cluster["bay"])
-    prefix = f"spare_{cluster['name']}"
-    ties = Ties(prefix, location, group)
-    index = 0
+        for clock, count in entry.get("flops", {}).items():
+            for index in range(count):
+                inst = group.cell(spares["flop"], f"flop_{clock}_{index}")
+                inst.findITerm("CLK").connect(port_net(clock))
+                inst.findITerm("D").connect(group.tie(0))
+                inst.findITerm("RESET_B").connect(group.tie(1))
+                inst.findITerm("SCE").connect(scan_enable)
+                key = (entry["bay"], f"flop {clock}")
+                counts[key] = counts.get(key, 0) + 1
 
-    for cell, count in cluster["gates"].items():
-        gate_master = master(cell)
-        for number in range(count):
-            inst = odb.dbInst_create(block, gate_master, f"{prefix}_{cell.removeprefix('sg13g2_')}_{number}")
-            place(inst, location, index, group)
-            index += 1
-            for iterm in inst.getITerms():
-                if iterm.isInputSignal():
-                    iterm.connect(ties.net(0))
+        for index in range(entry.get("diodes", 0)):
+            inst = group.cell(spares["diode"], f"diode_{index}")
+            inst.findITerm("A").connect(group.tie(0, counted=False))
             held.append(inst)
-            created.append(inst)
+            counts[(entry["bay"], "diode")] = counts.get((entry["bay"], "diode"), 0) + 1
 
-    flop_master = master(spares["flop"])
-    clock = port_net(cluster["clock"])
-    for number in range(cluster["flops"]):
-        inst = odb.dbInst_create(block, flop_master, f"{prefix}_flop_{number}")
-        place(inst, location, index, group)
-        index += 1
-        inst.findITerm("CLK").connect(clock)
-        inst.findITerm("D").connect(ties.net(0))
-        inst.findITerm("RESET_B").connect(ties.net(1))
-        inst.findITerm("SCE").connect(scan_enable)
-        created.append(inst)
+        for level in range(2) if entry.get("tie_outputs", 0) else ():
+            for index in range(entry["tie_outputs"]):
+                held.append(group.cell("sg13g2_tiehi" if level else "sg13g2_tielo", f"constant_{'hi' if level else 'lo'}_{index}"))
+                key = (entry["bay"], f"tie output {'hi' if level else 'lo'}")
+                counts[key] = counts.get(key, 0) + 1
 
-# Gates, tie cells and tie nets are dont_touch once every pin is connected, since odb refuses to
-# connect a pin of a dont_touch instance and global_connect skips one.
-supplies = {"POWER": block.findNet("VDD"), "GROUND": block.findNet("VSS")}
-if not all(supplies.values()):
-    sys.exit("spares: the supply nets VDD and VSS are missing")
-for inst in created + [item for item in held if hasattr(item, "getMaster")]:
-    for iterm in inst.getITerms():
-        kind = iterm.getMTerm().getSigType()
-        if kind in supplies:
-            iterm.connect(supplies[kind])
+        members = created[first:]
+        report.append(f"{group.prefix:22} {entry['bay']:8} {location[0] / dbu:8.1f} {location[1] / dbu:7.1f} "
+                      f"{wanted[0] / dbu:8.1f} {wanted[1] / dbu:7.1f} {demand[row, column]:6.2f} {cell_area[row, column]:5.2f} "
+                      f"{len(members):5}")
+
+# Gates, diodes, tie cells and tie nets are dont_touch once every pin is connected, since odb refuses to
+# connect a pin of a dont_touch instance. Flops stay free for the tree builder.
 for item in held:
     item.setDoNotTouch(True)
 
 # REPORT
-lines = [f"{'cluster':10} {'bay':8} {'near':28} {'gates':>5} {'flops':>5}  clock"]
-for cluster in spares["cluster"]:
-    lines.append(f"{cluster['name']:10} {cluster['bay']:8} {cluster['near']:28} {sum(cluster['gates'].values()):5} "
-                 f"{cluster['flops']:5}  {cluster['clock']}")
+lines = [f"{'group':22} {'bay':8} {'x':>8} {'y':>7} {'wanted x':>8} {'y':>7} {'demand':>6} {'area':>5} {'cells':>5}"]
+lines += report
+lines.append("")
+lines.append(f"{'bay':8} {'kind':22} {'count':>5}")
+lines += [f"{bay:8} {kind:22} {count:5}" for (bay, kind), count in sorted(counts.items())]
 (build / "reports" / "spares.txt").write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
-print(f"spares: {len(created)} cells created")
+print(f"spares: {len(created)} cells created in {len(report)} groups")
 
 odb.write_db(db, str(build / "7_spares.odb"))
