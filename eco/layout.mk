@@ -7,9 +7,11 @@
 # laid out side by side, with ECO_THREADS each.
 ECO_BASE ?= build/bbe
 ECO_THREADS ?= 4
-# Revisions whose routed database may need the repair stage: ECO B, whose flag path missed setup by
-# 0.265 ns and two of whose rerouted base nets broke the capacitance limit after routing (run 020).
-ECO_REPAIR ?= b
+# Revisions that change metal and via layers only, on the base's spare cells (flow/eco_metal.tcl). Any
+# other revision is an all-layer change (flow/eco_route.tcl), and those in ECO_REPAIR may go on to the
+# repair stage when their routed database misses an electrical limit or setup.
+ECO_METAL ?= a b
+ECO_REPAIR ?=
 ECO_ROOT ?= build
 ECO_BASE_TARGET ?= final
 ECO_SOURCE ?= yes
@@ -19,6 +21,7 @@ eco_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(
 # $(1) is the revision's letter, $(2) its folder name.
 define eco_revision
 eco_$(1)_build = $(ECO_ROOT)/$(2)
+eco_$(1)_script = $(if $(filter $(1),$(ECO_METAL)),flow/eco_metal.tcl,flow/eco_route.tcl)
 eco_$(1)_env = BUILD=$$(eco_$(1)_build) DESIGN=$$(eco_$(1)_build)/src/design.json ECO_BASE=$(ECO_BASE)
 
 eco-$(1)-synth: $(if $(ECO_SOURCE),eco-$(1)-source)
@@ -47,10 +50,10 @@ eco-$(1)-patch: eco-$(1)-netlists
 eco-$(1)-route: eco-$(1)-patch
 	$$(eco_$(1)_env) THREADS=$(ECO_THREADS) $$(STAGE) eco_route --after eco_patch \
 	    --inputs $(addprefix $(ECO_BASE)/,6_final.odb 6_final_slow.spef 6_final_fast.spef 6_final_typical.spef) \
-	    flow/eco_route.tcl flow/reroute.tcl $$(TCL) $$(SDC) \
+	    $$(eco_$(1)_script) flow/reroute.tcl $$(TCL) $$(SDC) \
 	    --settings kit placement routing parasitics views timing eco --timeout 10800 \
 	    --outputs $$(eco_$(1)_build)/13_postroute_unchecked.odb $$(eco_$(1)_build)/reports/eco_route_verdict.txt \
-	    -- $(if $(filter $(1),$(ECO_REPAIR)),env ECO_REPAIRABLE=1) $$(OPENROAD) flow/eco_route.tcl
+	    -- $(if $(filter $(1),$(ECO_REPAIR)),env ECO_REPAIRABLE=1) $$(OPENROAD) $$(eco_$(1)_script)
 
 # Repair of the misses that the routing stage handed over, on its extraction (flow/eco_repair.tcl).
 eco-$(1)-repair: eco-$(1)-route

@@ -2,6 +2,7 @@ import hashlib
 import json
 import os
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -33,6 +34,10 @@ TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[01]|[!'*&+|^()])")
 
 
 def compile_function(text):
+    return eval(f"lambda v: {function_code(text)}", {"ONE": ONE, "ZERO": ZERO})
+
+
+def function_code(text):
     tokens = TOKEN.findall(text)
     spaced = []
     for token in tokens:
@@ -93,7 +98,7 @@ def compile_function(text):
     code = expression()
     if position != len(spaced):
         fail(f"cannot read the function {text!r}")
-    return eval(f"lambda v: {code}", {"ONE": ONE, "ZERO": ZERO})
+    return code
 
 
 def read_liberty(path):
@@ -134,10 +139,12 @@ def read_liberty(path):
             cell = None
     for cell in cells.values():
         cell["functions"] = {}
+        cell["code"] = {}
         if not cell["sequential"] and not cell["clock_gate"]:
             for pin, function in cell["outputs"].items():
                 if function:
                     cell["functions"][pin] = compile_function(function)
+                    cell["code"][pin] = function_code(function)
     return cells
 
 
@@ -517,10 +524,12 @@ def anchor(net_name, place, forbidden):
     # would bypass the port buffer.
     buffered = [name for name in names if not (layout.nets[name].driver and layout.nets[name].driver[0] == "port")]
     names = buffered or names
-    if not names:
-        return None
     if net_name in names:
         return net_name
+    # A net at its fanout limit takes no further load.
+    names = [name for name in names if len(layout.live_loads(layout.nets[name])) < eco["fanout_limit"]]
+    if not names:
+        return None
     return min(names, key=lambda name: distance(layout.place(layout.nets[name]) or place, place))
 
 
@@ -737,6 +746,12 @@ def redrive(name, result):
             and not source.loads and not source.ports):
         layout.connect(*source.driver, name)
         del layout.nets[result]
+    elif metal_only:
+        # no buffer can be added, so the loads move to the net that has the value
+        for cell_name, pin in list(net.loads):
+            layout.connect(cell_name, pin, result)
+        for port in list(net.ports):
+            move_pin("port", port, result)
     else:
         cell = layout.add_cell(new_name("cell"), buffer_for(old.master), old.x, old.y)
         layout.connect(cell.name, "A", result)
@@ -744,6 +759,104 @@ def redrive(name, result):
         pinned.add(cell.name)
 
 
+# CONSTANTS
+# In a metal-only change a constant comes from a free tie cell of the spares, each shared by up to the
+# fanout limit of loads, nearest first.
+metal_only = eco["metal_only"]
+constant_nets = []
+
+
+def constant(level, place):
+    master = "sg13g2_tiehi" if level else "sg13g2_tielo"
+    open_nets = [entry for entry in constant_nets if entry[0] == level and entry[3] < eco["fanout_limit"]]
+    free = [cell for cell in layout.cells.values()
+            if cell.spare and cell.master == master and not cell.pins and "_constant_" in cell.name]
+    # a constant net already in use is preferred to a new one up to constant_share um further away
+    choices = [(distance(entry[2], place) - eco["constant_share"] * layout.dbu, "net", entry) for entry in open_nets]
+    choices += [(distance((cell.x, cell.y), place), "cell", cell) for cell in free]
+    if not choices:
+        fail(f"no constant {level} left for a load at {place}")
+    _, kind, choice = min(choices, key=lambda item: item[0])
+    if kind == "cell":
+        net = new_name("constant")
+        layout.net(net)
+        layout.connect(choice.name, "L_HI" if level else "L_LO", net)
+        choice = [level, net, (choice.x, choice.y), 0]
+        constant_nets.append(choice)
+    choice[3] += 1
+    return choice[1]
+
+
+# A net whose new value is its old logic with one input held at a constant is mended by tying that pin,
+# where the pin's gate feeds nothing else on the way to the net.
+topology = {}
+
+
+def contained(cell_name, cone, net_name):
+    work = [net for pin, net in layout.cells[cell_name].pins.items() if layout.is_output(layout.cells[cell_name], pin)]
+    seen = set()
+    while work:
+        name = work.pop()
+        if name == net_name or name in seen:
+            continue
+        seen.add(name)
+        net = layout.nets[name]
+        if net.ports:
+            return False
+        for load, _ in layout.live_loads(net):
+            if load not in cone:
+                return False
+            work += [next_net for pin, next_net in layout.cells[load].pins.items()
+                     if layout.is_output(layout.cells[load], pin)]
+    return True
+
+
+def constant_pin(net_name):
+    if not topology:
+        topology.update({name: number for number, name in enumerate(layout.order())})
+    net = layout.nets.get(net_name)
+    if net is None or net.driver is None or net.driver[0] == "port":
+        return None
+    target = patched.value(net_name)
+    cone = {}
+    work = [(net.driver[0], 0)]
+    while work:
+        name, depth = work.pop()
+        cell = layout.cells[name]
+        if name in cone or depth > eco["constant_depth"] or cell.kind != "logic" or cell.spare:
+            continue
+        cone[name] = depth
+        for pin, input_net in cell.pins.items():
+            driver = layout.nets[input_net].driver
+            if not layout.is_output(cell, pin) and driver and driver[0] != "port":
+                work.append((driver[0], depth + 1))
+    order = sorted(cone, key=topology.get)
+    for name in sorted(cone, key=lambda item: (cone[item], item)):
+        if not contained(name, cone, net_name):
+            continue
+        cell = layout.cells[name]
+        later = [item for item in order if topology[item] >= topology[name]]
+        for pin in library[cell.master]["inputs"]:
+            if pin not in cell.pins:
+                continue
+            for level in (0, 1):
+                values = {}
+                for item in later:
+                    gate = layout.cells[item]
+                    functions = library[gate.master]["functions"]
+                    inputs = {key: values.get(value, layout.values.get(value, ZERO))
+                              for key, value in gate.pins.items() if key not in functions}
+                    if item == name:
+                        inputs[pin] = ONE if level else ZERO
+                    for key, value in gate.pins.items():
+                        if key in functions:
+                            values[value] = functions[key](inputs)
+                if not differs(values.get(net_name), target):
+                    return name, pin, level
+    return None
+
+
+tied_pins = []
 rounds = []
 for round_number in range(eco["named_rounds"]):
     wrong = [key for key in wrong_points() if key.split(":", 1)[1] not in spare_of]
@@ -754,6 +867,12 @@ for round_number in range(eco["named_rounds"]):
         break
     for name in frontier:
         place = layout.place(layout.nets[name])
+        found = constant_pin(name) if metal_only else None
+        if found:
+            cell_name, pin, level = found
+            layout.connect(cell_name, pin, constant(level, pin_place(cell_name, pin)))
+            tied_pins.append(f"{cell_name}/{pin}={level}")
+            continue
         redrive(name, make_net(name, place, fanout([name])))
     reindex()
     after = [key for key in wrong_points() if key.split(":", 1)[1] not in spare_of]
@@ -811,16 +930,29 @@ if left:
 orphans = []
 
 
+parked = set()
+
+
 def sweep():
     while True:
         dead = [name for name, cell in layout.cells.items()
-                if cell.kind == "logic" and name not in unloaded
+                if cell.kind == "logic" and name not in unloaded and name not in parked
                 and (not cell.spare or not library[cell.master]["inputs"])
                 and not any(layout.live_loads(layout.nets[net]) or layout.nets[net].ports
                             for pin, net in cell.pins.items() if layout.is_output(cell, pin))]
         if not dead:
             break
         for name in dead:
+            if metal_only and name in before:
+                # A base cell stays where it is, and only its output leaves a net that has no load at all.
+                parked.add(name)
+                cell = layout.cells[name]
+                for pin, net_name in list(cell.pins.items()):
+                    net = layout.nets[net_name]
+                    if layout.is_output(cell, pin) and not net.loads and not net.ports:
+                        layout.disconnect(name, pin)
+                        del layout.nets[net_name]
+                continue
             nets = list(layout.cells[name].pins.values())
             layout.remove_cell(name)
             for net_name in nets:
@@ -835,6 +967,114 @@ def sweep():
 
 
 sweep()
+
+
+# MAPPING ONTO THE SPARE KINDS
+# For a metal-only change the new logic is mapped again by ABC onto the kinds of gate that free spares
+# offer, from the Liberty functions of the gates that the patch built.
+def remap():
+    new = [name for name in layout.cells if name not in before]
+    if not new:
+        return
+    kinds = sorted({cell.master for cell in layout.cells.values()
+                    if cell.spare and cell.kind == "logic" and cell.name in unloaded and library[cell.master]["inputs"]
+                    and not any(layout.is_output(cell, pin) for pin in cell.pins)})
+    ids = {}
+
+    def word(net_name):
+        return ids.setdefault(net_name, f"n{len(ids)}")
+
+    body = []
+    driven = set()
+    for name in new:
+        cell = layout.cells[name]
+        for pin, code in library[cell.master]["code"].items():
+            if pin not in cell.pins:
+                continue
+            text = re.sub(r"v\['(\w+)'\]", lambda match: word(cell.pins[match.group(1)]), code)
+            body.append(f"  assign {word(cell.pins[pin])} = {text.replace('ONE', '1').replace('ZERO', '0')};")
+            driven.add(cell.pins[pin])
+    new_set = set(new)
+    inputs = [net for net in ids if net not in driven]
+    outputs = [net for net in driven if layout.nets[net].ports
+               or any(load not in new_set for load, _ in layout.nets[net].loads)]
+    internal = [net for net in driven if net not in outputs]
+    ports = [word(net) for net in inputs + outputs]
+    text = [f"module cone({', '.join(ports)});"]
+    text += [f"  input {word(net)};" for net in inputs]
+    text += [f"  output {word(net)};" for net in outputs]
+    text += [f"  wire {word(net)};" for net in internal]
+    text += body + ["endmodule", ""]
+    source, mapped = build / "eco_cone.v", build / "eco_cone_mapped.v"
+    source.write_text("\n".join(text))
+    liberty = settings.kit_files(config, "slow")[1][0]
+    barred = " ".join(f"-dont_use {name}" for name in sorted(library) if name not in kinds)
+    script = (f"read_verilog {source}; hierarchy -top cone; proc; opt; techmap; opt -fast; "
+              f"abc -liberty {liberty} {barred}; opt_clean; write_verilog -noattr -noexpr {mapped}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0 or not mapped.is_file():
+        fail(f"ABC could not map the new logic onto the spare kinds: {result.stderr[-2000:]}")
+
+    # READ THE MAPPED CONE
+    names = {word(net): net for net in inputs + outputs}
+    text = re.sub(r"/\*.*?\*/", "", mapped.read_text(), flags=re.S)
+    gates = re.findall(r"(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);", text)
+    assigns = re.findall(r"assign\s+(\S+)\s*=\s*([^;]+);", text)
+    places = {}
+    for name in new:
+        cell = layout.cells[name]
+        for net in cell.pins.values():
+            places.setdefault(net, (cell.x, cell.y))
+    centre = (sum(cell.x for cell in map(layout.cells.get, new)) // len(new),
+              sum(cell.y for cell in map(layout.cells.get, new)) // len(new))
+    for name in new:
+        layout.remove_cell(name)
+    for name in internal:
+        if name in layout.nets and not layout.nets[name].loads and layout.nets[name].driver is None:
+            del layout.nets[name]
+
+    def net_of(token):
+        token = token.strip()
+        if token not in names:
+            names[token] = new_name("net")
+            layout.net(names[token])
+        return names[token]
+
+    for master, _, pins in gates:
+        if master not in kinds:
+            fail(f"ABC used {master}, which no free spare offers")
+        cell = layout.add_cell(new_name("cell"), master, *centre)
+        for pin, token in re.findall(r"\.(\w+)\(([^()]*)\)", pins):
+            if re.fullmatch(r"1'[bh][01]", token.strip()):
+                layout.connect(cell.name, pin, constant(token.strip().endswith("1"), centre))
+            else:
+                layout.connect(cell.name, pin, net_of(token))
+    for target, source_token in assigns:
+        net_name = names.get(target.strip())
+        if net_name is None:
+            continue
+        loads = list(layout.nets[net_name].loads)
+        ports = list(layout.nets[net_name].ports)
+        source_token = source_token.strip()
+        for cell_name, pin in loads:
+            if re.fullmatch(r"1'[bh][01]", source_token):
+                layout.connect(cell_name, pin, constant(source_token.endswith("1"), pin_place(cell_name, pin)))
+            else:
+                layout.connect(cell_name, pin, net_of(source_token))
+        for port in ports:
+            move_pin("port", port, net_of(source_token))
+    counts = {}
+    for master, _, _ in gates:
+        counts[master] = counts.get(master, 0) + 1
+    print(f"eco_patch: {len(new)} new gates mapped onto {len(gates)} of the spare kinds {counts}")
+
+
+if metal_only:
+    remap()
+    reindex()
+    left = wrong_points()
+    if left:
+        fail(f"{len(left)} points are wrong after the mapping onto spare kinds, for example {left[:5]}")
 
 
 # PLACES OF THE NEW GATES
@@ -867,12 +1107,19 @@ def relax(names):
 relax([name for name in new_cells if name not in pinned])
 reach = eco["spare_distance"] * layout.dbu
 free_gates = [cell for cell in layout.cells.values()
-              if eco["spare_gates"] and cell.spare and cell.kind == "logic" and cell.name in unloaded and not any(
-                  layout.is_output(cell, pin) for pin in cell.pins)]
-for name in sorted(new_cells):
+              if (eco["spare_gates"] or metal_only) and cell.spare and cell.kind == "logic" and cell.name in unloaded
+              and library[cell.master]["inputs"] and not any(layout.is_output(cell, pin) for pin in cell.pins)]
+
+
+def spare_choices(cell):
+    return [spare for spare in free_gates if spare.master == cell.master
+            and distance((spare.x, spare.y), (cell.x, cell.y)) <= reach]
+
+
+# The gates with the fewest spares in reach choose first.
+for name in sorted(new_cells, key=lambda name: (len(spare_choices(layout.cells[name])), name)):
     cell = layout.cells[name]
-    choices = [spare for spare in free_gates if spare.master == cell.master
-               and distance((spare.x, spare.y), (cell.x, cell.y)) <= reach]
+    choices = spare_choices(cell)
     if not choices:
         continue
     spare = min(choices, key=lambda spare: distance((spare.x, spare.y), (cell.x, cell.y)))
@@ -882,6 +1129,12 @@ for name in sorted(new_cells):
     for pin, net_name in connections.items():
         layout.connect(spare.name, pin, net_name)
     new_cells.remove(name)
+if metal_only and new_cells:
+    wanted = {}
+    for name in new_cells:
+        wanted[layout.cells[name].master] = wanted.get(layout.cells[name].master, 0) + 1
+    fail(f"{len(new_cells)} gates found no free spare of their kind within {eco['spare_distance']} um: {wanted}, "
+         f"{sorted((layout.cells[name].master[7:], round(layout.cells[name].x / layout.dbu), round(layout.cells[name].y / layout.dbu)) for name in new_cells)}")
 relax([name for name in new_cells if name not in pinned])
 sweep()
 
@@ -937,6 +1190,8 @@ def word(text):
 
 added = sorted(name for name in layout.cells if name not in before)
 gone = sorted(name for name in before if name not in layout.cells)
+if metal_only and (added or gone):
+    fail(f"a metal-only change would add {len(added)} and remove {len(gone)} cells, for example {(added + gone)[:5]}")
 lines = [f"eco_rename_net {word(old)} {word(new)}" for old, new in renamed]
 lines += [f"eco_net {word(name)}" for name in sorted(set(layout.nets) - before_nets)]
 lines += [f"eco_cell {word(name)} {layout.cells[name].master} {layout.cells[name].x} {layout.cells[name].y}" for name in added]
@@ -957,14 +1212,22 @@ for port, net in sorted(layout.outputs.items()):
 lines += [f"eco_remove_net {word(name)}" for name in sorted(before_nets - set(layout.nets))]
 (build / "eco_edits.tcl").write_text("\n".join(lines) + "\n")
 
-spares_used = sorted(name for name in rewired if layout.cells[name].spare and layout.cells[name].kind == "logic")
+spares_used = sorted(name for name in rewired if layout.cells[name].spare and layout.cells[name].kind == "logic"
+                     and library[layout.cells[name].master]["inputs"])
 flops_used = {register: name for register, name in spare_of.items()}
+kinds_used = {}
+for name in spares_used:
+    kinds_used[layout.cells[name].master] = kinds_used.get(layout.cells[name].master, 0) + 1
 summary = {
+    "metal_only": metal_only,
     "points_changed": len(changed),
     "new_registers": flops_used,
     "named_rounds": rounds,
+    "tied_pins": tied_pins,
+    "constant_nets": [[entry[1], entry[0], entry[3]] for entry in constant_nets],
     "cells_added": added,
     "spare_gates_used": spares_used,
+    "spare_kinds_used": kinds_used,
     "cells_removed": gone,
     "cells_rewired": len(rewired),
 }
@@ -972,5 +1235,6 @@ summary = {
 masters = {}
 for name in added:
     masters[layout.cells[name].master] = masters.get(layout.cells[name].master, 0) + 1
-print(f"eco_patch: {len(added)} cells added {masters}, {len(spares_used)} spare gates and {len(flops_used)} spare flops "
-      f"used, {len(gone)} cells removed, {len(rewired)} cells rewired, {len(lines)} edits")
+print(f"eco_patch: {len(added)} cells added {masters}, {len(spares_used)} spare gates {kinds_used} and "
+      f"{len(flops_used)} spare flops used, {len(tied_pins)} pins tied to {len(constant_nets)} constant nets, "
+      f"{len(gone)} cells removed, {len(rewired)} cells rewired, {len(lines)} edits")

@@ -360,7 +360,9 @@ proc route_until_clean {options layers report rounds} {
 # makes iterations passes (the routing setting if empty) and then up to violation_rounds rounds on the
 # nets of the violations left. Nets named in branches (a dict of net names and new pin places, as
 # branch_guide takes them) keep their guides and gain branches; every other net gets a star of guides.
-proc reroute {nets antennas_before prefix {iterations {}} {violation_rounds 0} {branches {}}} {
+# antenna_repair, where given, names a procedure that mends the antenna violations without new cells and
+# returns the nets that it changed.
+proc reroute {nets antennas_before prefix {iterations {}} {violation_rounds 0} {branches {}} {antenna_repair {}}} {
     if {$iterations eq {}} {
         set iterations [setting routing iterations]
     }
@@ -399,8 +401,17 @@ proc reroute {nets antennas_before prefix {iterations {}} {violation_rounds 0} {
     set options [list -output_drc $drc -droute_end_iter $iterations -verbose 1]
     route_until_clean $options $layers $drc $violation_rounds
     for {set round 0} {$round < [setting routing antenna_rounds] && [check_antennas]} {incr round} {
-        repair_antennas sg13g2_antennanp -ratio_margin [setting routing antenna_margin]
-        global_connect
+        if {$antenna_repair eq {}} {
+            repair_antennas sg13g2_antennanp -ratio_margin [setting routing antenna_margin]
+            global_connect
+        } else {
+            foreach net [$antenna_repair $reports/antenna_${prefix}_round$round.txt] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                guide $net $layers
+            }
+        }
         route_until_clean $options $layers $drc $violation_rounds
     }
 
