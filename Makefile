@@ -64,7 +64,7 @@ stitch: ties
 	    --outputs $(BUILD)/8_stitch.odb -- $(ODB) flow/stitch.py
 
 resize: stitch
-	$(STAGE) resize --after stitch --inputs flow/resize.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement timing parasitics spares \
+	$(STAGE) resize --after stitch --inputs flow/resize.tcl flow/mask.tcl $(TCL) $(SDC) --settings kit placement timing parasitics \
 	    --outputs $(BUILD)/9_placed.odb -- $(OPENROAD) flow/resize.tcl
 
 # CLOCK TREE

@@ -27,9 +27,7 @@ tighten_mask_path [setting timing mask_repair_delay]
 repair_timing -setup -repair_tns 100 -setup_margin [setting placement setup_margin]
 
 # LEGALIZE
-# Spare cells keep a free site on each side, for the router's access to their pins in a metal-only ECO.
 release_fences
-set_placement_padding -instances [get_cells spare_*] -left [setting spares padding] -right [setting spares padding]
 detailed_placement
 check_placement -verbose
 global_connect

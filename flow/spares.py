@@ -84,12 +84,18 @@ for inst in block.getInsts():
 cell_area /= tile * tile
 
 # PIN EDGES
-# No group stands in front of a macro's pin edge, where the macro's pins climb through every layer.
+# No group stands in front of a macro's pin edge, where the macro's pins climb through every layer. A
+# group reaches half its width and three rows from its tile's centre, so tiles that near a macro or its
+# keep-out are blocked too.
 keepout = int(spares["keepout"] * dbu)
+group_width = int(spares["group_width"] * dbu)
+reach_x, reach_y = group_width // 2 + tile // 2, 3 * row_height + tile // 2
 for inst in block.getInsts():
     if not inst.getMaster().isBlock():
         continue
     box = inst.getBBox()
+    blocked[max((box.yMin() - reach_y) // tile, 0):(box.yMax() + reach_y) // tile + 1,
+            max((box.xMin() - reach_x) // tile, 0):(box.xMax() + reach_x) // tile + 1] = True
     pins = [iterm.getBBox() for iterm in inst.getITerms()
             if iterm.getSigType() not in ("POWER", "GROUND") and iterm.getNet() is not None]
     if not pins:
@@ -107,7 +113,8 @@ for inst in block.getInsts():
         y0, y1 = y0 - keepout, y0
     else:
         y0, y1 = y1, y1 + keepout
-    blocked[max(y0 // tile, 0):y1 // tile + 1, max(x0 // tile, 0):x1 // tile + 1] = True
+    blocked[max((y0 - reach_y) // tile, 0):(y1 + reach_y) // tile + 1,
+            max((x0 - reach_x) // tile, 0):(x1 + reach_x) // tile + 1] = True
 
 
 def bay_tiles(name):
@@ -152,13 +159,12 @@ def served(entry):
 
 
 taken = np.zeros((rows, columns), dtype=bool)
-spacing = int(spares["spacing"] * dbu) // tile
 search = int(spares["search"] * dbu) // tile
 
 
-def choose_tile(wanted, allowed, limit):
+def choose_tile(wanted, allowed, limit, weight):
     """The free tile within reach with the least demand and cell area, each against the bay's median,
-    where the full reach counts as much as twice the median load."""
+    where the full reach counts as distance_weight times the median load."""
     row, column = wanted[1] // tile, wanted[0] // tile
     free = allowed & ~taken
     rows_near = slice(max(row - search, 0), row + search + 1)
@@ -169,22 +175,32 @@ def choose_tile(wanted, allowed, limit):
     candidates += [rows_near.start, columns_near.start]
     distance = np.hypot(candidates[:, 0] - row, candidates[:, 1] - column)
     load = demand[candidates[:, 0], candidates[:, 1]] / limit[0] + cell_area[candidates[:, 0], candidates[:, 1]] / limit[1]
-    pick = candidates[np.argmin(load + 2 * distance / search)]
-    taken[max(pick[0] - spacing, 0):pick[0] + spacing + 1, max(pick[1] - spacing, 0):pick[1] + spacing + 1] = True
+    pick = candidates[np.argmin(load + weight * distance / search)]
     return int(pick[0]), int(pick[1])
 
 
+def take(box):
+    """A placed group takes the tiles from which another group would come within the spacing of it."""
+    gap = int(spares["spacing"] * dbu)
+    taken[max((box[1] - gap - reach_y) // tile, 0):(box[3] + gap + reach_y) // tile + 1,
+          max((box[0] - gap - reach_x) // tile, 0):(box[2] + gap + reach_x) // tile + 1] = True
+
+
 # GROUPS
-# Cells stand in columns at a fixed pitch around the tile's centre, and legalization (with padding on
-# each spare) later moves them onto free sites nearby. Every gate input is tied low by the group's own
-# tie cells, a flop's reset is tied inactive, and antenna diodes hang on the low tie nets, from which an
-# ECO can take them. One low and one high tie cell of each group drive nothing, for ECOs that need a
-# constant.
+# A group's cells stand on legal sites in rows of at most group_width, with padding free sites between
+# them, and are FIRM, so that legalization and the repairs place the base's cells around them and the
+# group stays compact with its free sites. Every gate input is tied low by the group's own tie cells, a
+# flop's reset is tied inactive, and antenna diodes hang on the low tie nets, from which an ECO can take
+# them. One low and one high tie cell of each group drive nothing, for ECOs that need a constant.
 scan_enable = port_net(config["scan"]["enable_port"])
 supplies = {"POWER": block.findNet("VDD"), "GROUND": block.findNet("VSS")}
 if not all(supplies.values()):
     fail("the supply nets VDD and VSS are missing")
-column_pitch = int(spares["column_pitch"] * dbu)
+site_width = block.getRows()[0].getSite().getWidth()
+rows_at = {}
+for row in block.getRows():
+    origin = row.getOrigin()
+    rows_at.setdefault(origin[1], []).append(row)
 created = []
 held = []
 report = []
@@ -193,31 +209,24 @@ report = []
 class Group:
     def __init__(self, prefix, location, bay):
         self.prefix, self.location, self.bay = prefix, location, bay
-        self.index = 0
+        self.members = []
         self.tie_nets = {}
 
-    def place(self, inst):
-        column = self.index % spares["columns"] - spares["columns"] // 2
-        row = self.index // spares["columns"] - 2
-        inst.setLocation(self.location[0] + column * column_pitch, self.location[1] + row * row_height)
-        inst.setPlacementStatus("PLACED")
+    def cell(self, master_name, name):
+        inst = odb.dbInst_create(block, master(master_name), f"{self.prefix}_{name}")
         self.bay.addInst(inst)
         for iterm in inst.getITerms():
             kind = iterm.getMTerm().getSigType()
             if kind in supplies:
                 iterm.connect(supplies[kind])
-        self.index += 1
-
-    def cell(self, master_name, name):
-        inst = odb.dbInst_create(block, master(master_name), f"{self.prefix}_{name}")
-        self.place(inst)
+        self.members.append(inst)
         created.append(inst)
         return inst
 
     def tie(self, level, counted=True):
         net, loads = self.tie_nets.get(level, (None, 0))
         if net is None or (counted and loads == spares["tie_fanout"]):
-            count = sum(1 for inst in created if inst.getName().startswith(f"{self.prefix}_tie"))
+            count = sum(1 for inst in self.members if inst.getName().startswith(f"{self.prefix}_tie"))
             cell = self.cell("sg13g2_tiehi" if level else "sg13g2_tielo", f"tie{'hi' if level else 'lo'}_{count}")
             net = odb.dbNet_create(block, f"{cell.getName()}_net")
             cell.findITerm("L_HI" if level else "L_LO").connect(net)
@@ -225,6 +234,39 @@ class Group:
             loads = 0
         self.tie_nets[level] = (net, loads + (1 if counted else 0))
         return net
+
+    def place(self):
+        """Rows of cells from the left edge of the group's span, centred on its place."""
+        gap = spares["padding"] * site_width
+        lines = [[]]
+        used = gap
+        for inst in self.members:
+            width = inst.getMaster().getWidth()
+            if lines[-1] and used + width > group_width:
+                lines.append([])
+                used = gap
+            lines[-1].append(inst)
+            used += width + gap
+        first_y = self.location[1] - len(lines) * row_height // 2
+        first_y -= first_y % row_height
+        first_y += block.getRows()[0].getOrigin()[1] % row_height
+        left = self.location[0] - group_width // 2
+        box = [None, first_y, None, first_y + len(lines) * row_height]
+        for number, line in enumerate(lines):
+            y = first_y + number * row_height
+            row = next((row for row in rows_at.get(y, []) if row.getBBox().xMin() <= left
+                        and left + group_width <= row.getBBox().xMax()), None)
+            if row is None:
+                fail(f"{self.prefix} finds no row at {left / dbu:.2f}, {y / dbu:.2f} um")
+            x = left - (left - row.getOrigin()[0]) % site_width + gap
+            for inst in line:
+                inst.setOrient(row.getOrient())
+                inst.setLocation(x, y)
+                inst.setPlacementStatus("FIRM")
+                x += inst.getMaster().getWidth() + gap
+            box[0] = left if box[0] is None else min(box[0], left)
+            box[2] = x if box[2] is None else max(box[2], x)
+        return box
 
 
 counts = {}
@@ -236,7 +278,7 @@ for entry in spares["set"]:
     limit = (np.median(demand[allowed]), max(np.median(cell_area[allowed]), 1e-3))
     kind = spares["kinds"][entry["kind"]]
     for number, wanted in enumerate(clusters(served(entry), entry["groups"])):
-        row, column = choose_tile(wanted, allowed, limit)
+        row, column = choose_tile(wanted, allowed, limit, entry.get("distance_weight", spares["distance_weight"]))
         location = (column * tile + tile // 2, row * tile + tile // 2)
         group = Group(f"spare_{entry['name']}_{number}", location, bay)
         first = len(created)
@@ -272,6 +314,8 @@ for entry in spares["set"]:
                 key = (entry["bay"], f"tie output {'hi' if level else 'lo'}")
                 counts[key] = counts.get(key, 0) + 1
 
+        box = group.place()
+        take(box)
         members = created[first:]
         report.append(f"{group.prefix:22} {entry['bay']:8} {location[0] / dbu:8.1f} {location[1] / dbu:7.1f} "
                       f"{wanted[0] / dbu:8.1f} {wanted[1] / dbu:7.1f} {demand[row, column]:6.2f} {cell_area[row, column]:5.2f} "
