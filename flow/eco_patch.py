@@ -1010,7 +1010,7 @@ def remap():
     liberty = settings.kit_files(config, "slow")[1][0]
     barred = " ".join(f"-dont_use {name}" for name in sorted(library) if name not in kinds)
     script = (f"read_verilog {source}; hierarchy -top cone; proc; opt; techmap; opt -fast; "
-              f"abc -liberty {liberty} {barred}; opt_clean; write_verilog -noattr -noexpr {mapped}")
+              f"abc -liberty {liberty} -D {eco['abc_delay']} {barred}; opt_clean; write_verilog -noattr -noexpr {mapped}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0 or not mapped.is_file():
         fail(f"ABC could not map the new logic onto the spare kinds: {result.stderr[-2000:]}")
@@ -1075,6 +1075,108 @@ if metal_only:
     left = wrong_points()
     if left:
         fail(f"{len(left)} points are wrong after the mapping onto spare kinds, for example {left[:5]}")
+
+
+# BUFFERS
+# ABC leaves out buffers, and a metal-only change has no repair, so the patch buffers its own nets: the
+# new loads of a net beyond the fanout limit go behind buffers in groups of nearby pins, and a net that
+# spans more than buffer_span gets a chain of buffers towards its far pins. The buffers then take spare
+# buf_2 cells like any other new gate.
+def place_of(cell_name, pin):
+    return layout.port_places[pin] if cell_name == "port" else (layout.cells[cell_name].x, layout.cells[cell_name].y)
+
+
+def room(net_name):
+    net = layout.nets[net_name]
+    return eco["fanout_limit"] - len(layout.live_loads(net)) - len(net.ports)
+
+
+def source_with_room(net_name, needed):
+    """The net itself or another net of the same value that can take the needed loads."""
+    if room(net_name) >= needed:
+        return net_name
+    value = layout.values.get(net_name)
+    names = index.get(value.tobytes(), []) if value is not None and distinct(value) else []
+    names = [name for name in names if name in layout.nets and layout.nets[name].driver
+             and layout.nets[name].driver[0] != "port" and room(name) >= needed]
+    if not names:
+        return None
+    place = layout.place(layout.nets[net_name])
+    return min(names, key=lambda name: distance(layout.place(layout.nets[name]), place))
+
+
+def chunks(pins, size):
+    pins = sorted(pins, key=lambda pin: place_of(*pin))
+    count = -(-len(pins) // size)
+    return [pins[index * len(pins) // count:(index + 1) * len(pins) // count] for index in range(count)]
+
+
+def buffer_loads(net_name, pins):
+    """Moves the pins behind one buffer at their centre, fed from a net of the same value with room. Where
+    no such net has room, the base load nearest to the buffer moves behind it too."""
+    places = [place_of(*pin) for pin in pins]
+    centre = (sum(x for x, _ in places) // len(places), sum(y for _, y in places) // len(places))
+    source = source_with_room(net_name, 1)
+    if source is None:
+        source = net_name
+        base_loads = layout.live_loads(layout.nets[net_name])
+        if not base_loads or len(pins) >= eco["fanout_limit"]:
+            fail(f"no net with the value of {net_name} has room for a buffer ({len(layout.live_loads(layout.nets[net_name]))} loads, driver {layout.nets[net_name].driver}, {len(pins)} pins to move)")
+        pins = pins + [min(base_loads, key=lambda pin: distance(place_of(*pin), centre))]
+        layout.disconnect(*pins[-1])
+    output = add_gate(eco["buffer"], {"A": source}, "X", centre)
+    for cell_name, pin in pins:
+        layout.connect(cell_name, pin, output)
+    return output
+
+
+def fresh_pin(cell_name, pin, net_name):
+    return cell_name not in before or before[cell_name][1].get(pin) != net_name
+
+
+def buffer_nets():
+    added = 0
+    work = sorted({net for name, cell in layout.cells.items() for pin, net in cell.pins.items()
+                   if net in layout.nets and fresh_pin(name, pin, net)})
+    while work:
+        net_name = work.pop()
+        net = layout.nets.get(net_name)
+        if net is None or net.driver is None:
+            continue
+        loads = layout.live_loads(net)
+        fresh = [pin for pin in loads if fresh_pin(*pin, net_name)]
+        if room(net_name) < 0 and fresh:
+            # the buffers' own inputs are fresh loads of the net, so the net is looked at again
+            for pin in fresh:
+                layout.disconnect(*pin)
+            for group in chunks(fresh, eco["fanout_limit"] - 1):
+                work.append(buffer_loads(net_name, group))
+                added += 1
+            work.append(net_name)
+            continue
+        start = layout.place(net)
+        far = [pin for pin in loads if distance(start, place_of(*pin)) > eco["buffer_span"] * layout.dbu]
+        if far and (fresh_pin(*net.driver, net_name) or fresh):
+            places = [place_of(*pin) for pin in far]
+            target = (sum(x for x, _ in places) // len(places), sum(y for _, y in places) // len(places))
+            steps = int(distance(start, target) // (eco["buffer_span"] * layout.dbu)) + 1
+            point = (start[0] + (target[0] - start[0]) // steps, start[1] + (target[1] - start[1]) // steps)
+            output = add_gate(eco["buffer"], {"A": net_name}, "X", point)
+            for cell_name, pin in far:
+                layout.connect(cell_name, pin, output)
+            pinned.add(layout.nets[output].driver[0])
+            layout.cells[layout.nets[output].driver[0]].x, layout.cells[layout.nets[output].driver[0]].y = point
+            work.append(output)
+            added += 1
+    return added
+
+
+if metal_only:
+    print(f"eco_patch: {buffer_nets()} buffers for fanout and long nets")
+    reindex()
+    left = wrong_points()
+    if left:
+        fail(f"{len(left)} points are wrong after buffering, for example {left[:5]}")
 
 
 # PLACES OF THE NEW GATES

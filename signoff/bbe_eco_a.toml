@@ -10,8 +10,8 @@ gds = "build/eco_a/6_final.gds"
 # The revision is a change of the routed base: the clock tree, the ports and the outline stay as built.
 [frozen]
 start = "build/bbe/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "A functional ECO on the routed base, on spare flops that already hang on clock leaves and in scan chains."
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "A metal-only functional ECO on the routed base: it reconnects spare gates, flops, diodes and tie cells that the base already holds, and adds, moves, resizes and removes no cell."
 
 [[goal]]
 figure = "eco_cells"

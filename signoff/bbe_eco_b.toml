@@ -10,8 +10,8 @@ gds = "build/eco_b/6_final.gds"
 # The revision is a change of the routed base: the clock tree, the ports and the outline stay as built.
 [frozen]
 start = "build/bbe/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "A functional ECO on the routed base, on spare flops that already hang on clock leaves and in scan chains."
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "A metal-only functional ECO on the routed base: it reconnects spare gates, flops, diodes and tie cells that the base already holds, and adds, moves, resizes and removes no cell."
 
 [[goal]]
 figure = "eco_cells"
@@ -104,3 +104,27 @@ scheme = "qualified"
 from = ["u_regs.early_exit_hold"]
 to = ["u_config.early_exit_copy"]
 reason = "The pclk holding flop of the early exit bit loads only at a round start, with cfg_hold; the clk copy loads on the synchronized request."
+
+# MASK LOAD ASSERTION
+# The assertion on the mask register's loads is bound into bbe_assign, and the design's own bench may not
+# reach inside the design, so a second bench adds the bind file to it. Only coverage runs it on the RTL
+# (the bench check leaves extra benches out, and a release does not count them), and a flat netlist has no
+# bbe_assign to bind to.
+[[extra_bench]]
+top = "bbe_tb"
+files = ["build/eco_b/src/tb/bbe_tb.sv", "build/eco_b/src/tb/bbe_mask_load_check.sv"]
+plusargs = [
+    "+test=workload +cases=build/eco_b/src/tests/cases/",
+    "+test=random +seed=1 +cases=build/eco_b/src/tests/cases/",
+    "+test=resets +cases=build/eco_b/src/tests/cases/",
+    "+test=exit +cases=build/eco_b/src/tests/cases/",
+    "+test=exitcross +cases=build/eco_b/src/tests/cases/",
+]
+
+# A failed run stops the coverage check instead of failing one of its items, so the fault is an own test
+# that runs that check and looks for the assertion's message.
+[[fault]]
+name = "mask_load_at_setup"
+patch = "eco/faults/mask_load_at_setup.patch"
+command = "signoff run signoff/bbe_eco_b.toml --only coverage --out build/signoff/eco_b-fault-coverage -j 2"
+says = "setup_valid high at a pass-end load of the mask register"
