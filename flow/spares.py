@@ -175,15 +175,22 @@ def choose_tile(wanted, allowed, limit, weight):
     candidates += [rows_near.start, columns_near.start]
     distance = np.hypot(candidates[:, 0] - row, candidates[:, 1] - column)
     load = demand[candidates[:, 0], candidates[:, 1]] / limit[0] + cell_area[candidates[:, 0], candidates[:, 1]] / limit[1]
-    pick = candidates[np.argmin(load + weight * distance / search)]
+    # tiles in the bay's busiest quarter of demand are taken only where no other is in reach
+    busy = demand[candidates[:, 0], candidates[:, 1]] > limit[2]
+    pick = candidates[np.argmin(load + weight * distance / search + 100 * busy)]
     return int(pick[0]), int(pick[1])
 
 
 def take(box):
-    """A placed group takes the tiles from which another group would come within the spacing of it."""
+    """A placed group takes the tiles whose centres would put another group within the spacing of it: a
+    group reaches half its width across and up to three rows up and down from its centre."""
     gap = int(spares["spacing"] * dbu)
-    taken[max((box[1] - gap - reach_y) // tile, 0):(box[3] + gap + reach_y) // tile + 1,
-          max((box[0] - gap - reach_x) // tile, 0):(box[2] + gap + reach_x) // tile + 1] = True
+    across, up = gap + group_width // 2, gap + 3 * row_height
+
+    def span(low, high, count):
+        return slice(max(-(-(2 * low - tile) // (2 * tile)), 0), min((2 * high - tile) // (2 * tile) + 1, count))
+
+    taken[span(box[1] - up, box[3] + up, rows), span(box[0] - across, box[2] + across, columns)] = True
 
 
 # GROUPS
@@ -235,6 +242,17 @@ class Group:
         self.tie_nets[level] = (net, loads + (1 if counted else 0))
         return net
 
+    def cap(self, row, side):
+        """A filler cell that holds the free site at each end of a row, where the base's cells would
+        otherwise abut the group."""
+        inst = odb.dbInst_create(block, master(spares["end_cap"]), f"fill_{self.prefix}_{row}_{side}")
+        self.bay.addInst(inst)
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind in supplies:
+                iterm.connect(supplies[kind])
+        return inst
+
     def place(self):
         """Rows of cells from the left edge of the group's span, centred on its place."""
         gap = spares["padding"] * site_width
@@ -258,12 +276,13 @@ class Group:
                         and left + group_width <= row.getBBox().xMax()), None)
             if row is None:
                 fail(f"{self.prefix} finds no row at {left / dbu:.2f}, {y / dbu:.2f} um")
-            x = left - (left - row.getOrigin()[0]) % site_width + gap
-            for inst in line:
+            x = left - (left - row.getOrigin()[0]) % site_width
+            cells = [self.cap(number, "west")] + line + [self.cap(number, "east")]
+            for position, inst in enumerate(cells):
                 inst.setOrient(row.getOrient())
                 inst.setLocation(x, y)
                 inst.setPlacementStatus("FIRM")
-                x += inst.getMaster().getWidth() + gap
+                x += inst.getMaster().getWidth() + (gap if 0 < position < len(cells) - 2 else 0)
             box[0] = left if box[0] is None else min(box[0], left)
             box[2] = x if box[2] is None else max(box[2], x)
         return box
@@ -275,7 +294,7 @@ for entry in spares["set"]:
     allowed = bay_tiles(entry["bay"])
     if not allowed.any():
         fail(f"bay {entry['bay']} has no tile for spares")
-    limit = (np.median(demand[allowed]), max(np.median(cell_area[allowed]), 1e-3))
+    limit = (np.median(demand[allowed]), max(np.median(cell_area[allowed]), 1e-3), np.percentile(demand[allowed], 75))
     kind = spares["kinds"][entry["kind"]]
     for number, wanted in enumerate(clusters(served(entry), entry["groups"])):
         row, column = choose_tile(wanted, allowed, limit, entry.get("distance_weight", spares["distance_weight"]))
