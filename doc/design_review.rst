@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work, by reading concrete cases through it, and fixed.
 A second reading of the plan added cases 13 to 16.
 The ECO plan (Designed in for the ECOs) was then reviewed in the same way, by an independent reading of the statement of work and the plan alone, which added cases 17 to 21 (case 19 does not hold).
+The spare plan for metal-only changes (Designed in for the ECOs, Spares) had the same kind of reading, which added cases 22 to 33 (case 33 does not hold).
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=workload``); flow checks by their make target.
 
@@ -121,3 +122,63 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
      - minor
      - The revision's interface note gives the copy's window (5 to 25 clk cycles after the write), and the bench predicts the first changed block from the write and the last beats.
      - ``test=exitcross`` phases 1, 3 and 4 (ECO B bench).
+   * - 22
+     - The spares that the plan describes stood in no measured layout: both ECOs added cells (66 and 260) and used no spare gate, and the old mask cluster (132 cells abutted beside u_bank_e1) broke the plan's own keep-out and spacing. The spares' area was missing from the size budget.
+     - serious
+     - The base is rebuilt with the spare plan, and both ECOs are taken as metal-only changes on it, with ``base_layers`` in their frozen keep lists. Size and outline gives the spares' area.
+     - Run 023: sign-off of the base and both revisions, whose frozen check compares every cell and its place, fill included, with the base.
+   * - 23
+     - ECO B's flag path: the plan's 1.3 ns for the compare measured 1.98 to 2.43 ns, and the flag slack follows the base's mask slack less about 2.2 ns. Drive-1 spares with wire between them and no repair stage may miss.
+     - serious
+     - The ECO stage times the change on placement estimates before it routes (reports/eco_estimate_setup.txt) and refuses a routed miss. The fallback is a split into eighths in the revision's RTL patch, not a change of the base.
+     - ECO B's routing stage (eco_summary.txt, spare_flops_setup_slow) and its sign-off.
+   * - 24
+     - The mask update path loses more than "a few tens of ps" to the compare's load: ECO B's placed form took it from +2.399 to +1.946 ns.
+     - moderate
+     - The plan budgets the measured loss, and the base keeps at least 2 ns before it.
+     - The final stage's mask update path of the base and of ECO B (final_mask_path.txt).
+   * - 25
+     - nand4 and nor4 stood only in the compare groups, 16 of each, and the eighths fallback alone would need 16 nand4.
+     - moderate
+     - Each compare group holds two nand4 (32 in all), and the plan lists what remains after ECO B by kind.
+     - scripts/check_floorplan.py (spare counts by bay and kind) on the base; ECO B's patch report (spare kinds used).
+   * - 26
+     - Every per-bit gate of the compare takes ``same_candidate``, whose net is already at the fanout limit, and the mapping had no buffer.
+     - moderate
+     - The patch moves new loads beyond the fanout limit behind spare buf_2 cells in groups of nearby pins, and each compare group holds a buf_2.
+     - ECO B's sign-off (fanout, slew and capacitance) and its patch log.
+   * - 27
+     - The register table put ECO B's flops in the pass bay, while the metal-only form takes flops nearest to their inputs, and new nets of about 1 mm (the clk copy to the block's flop) had no buffers in a change that cannot add any.
+     - moderate
+     - The patch takes the nearest spare flop of the right clock and chains spare buf_2 cells on any new net longer than 500 um. The register table gives the spares that run 023 used.
+     - ECO B's sign-off (slew, capacitance and the 7.407 ns crossing bound).
+   * - 28
+     - The 16 compare groups cannot all stand within 100 um of their bits beside a 60 um keep-out.
+     - moderate
+     - The plan gives the real distances, which the spares report lists for each group (wanted and placed centre).
+     - reports/spares.txt of the base.
+   * - 29
+     - ECO A as 64 pin ties needs constants shared up to the fanout limit, and the equality comparators must keep their inputs connected.
+     - moderate
+     - The patch ties each pin to a free tie cell of the spares shared by up to eight pins, leaves the base's comparators in place with their inputs, and takes the nets that lose every load off their drivers.
+     - ECO A's sign-off (equivalence with the patched RTL, fanout, frozen base layers).
+   * - 30
+     - A metal-only change cannot add delay cells, so a short new path could miss hold at fast.
+     - moderate
+     - The ECO stage reports hold at fast on placement estimates and after routing, and refuses a miss.
+     - Each revision's routing stage and sign-off (hold at fast and typical).
+   * - 31
+     - The reserve may not fit a plausible late change: a new n-bit configuration field that crosses like EARLY_EXIT needs 2n pclk flops.
+     - minor
+     - None beyond stating the limit: after ECO B the control bay keeps six pclk spare flops, so a field of up to three bits fits.
+     - Stated in the plan (Spares).
+   * - 32
+     - A spare diode 20 to 100 um from the pin at fault may not protect it, and there is no step after the third round.
+     - minor
+     - A diode is taken only where the routed change breaks the rule, nearest to the pin at fault, and a net still breaking it refuses the database.
+     - Each revision's routing stage (antenna_eco.txt) and sign-off's antenna check.
+   * - 33
+     - Chains stitched by location could link a pclk spare to the clk spare beside it, with several ns of hold skew in shift mode.
+     - minor
+     - Does not hold: the stitch stage builds the chains of each clock apart (eight on clk, one on pclk).
+     - scripts/check_floorplan.py (every chain on one clock) and scripts/scan_shift.py on each revision.

@@ -198,12 +198,87 @@ Designed in for the ECOs
 - ECO B (early exit) compares the mask that a pass loads with the mask register, registers the result beside the mask register, and ends the pass loop a cycle later when CTRL bit 2 is set.
   The bit crosses to clk from a holding flop taken from the pclk spares, loaded with the configuration holding register and not reset by presetn, never straight from the APB register.
   In the base the bit is reserved and reads 0.
-- Spares: about 200 gates and eight clk scan flops beside the mask register and the pass counter, and four pclk scan flops and a few gates by the register file, placed after global placement with inputs tied.
+- Spares: 916 gates, 58 scan flops, 100 antenna diodes and 100 free tie cells in 50 groups, so that both ECOs, and later changes of the chip's own, change metal and via layers only (Spares below).
 
 Each ECO is a patch in eco/ against the frozen RTL, model, case generator and testbench (and, for ECO B, the interface note), applied to a copy under build/ so that the base still builds unchanged.
 
 - ``make eco-a-source`` (``eco-b-source``) copies the sources to build/eco_a/src (build/eco_b/src), applies the patch, writes the revision's cases there with its own generator, runs the model's tests and writes a design file that names the patched copies. The revision's cases are not committed.
 - ``make eco-a-bench`` (``eco-b-bench``) runs the patched testbench through sign-off's bench check with the revision's configuration, signoff/bbe_eco_a.toml (bbe_eco_b.toml), whose design is that file. ``eco-a-function`` adds the design, coverage and mutant checks.
+
+Spares
+~~~~~~
+
+A metal-only change can use only cells that stand in the base, so the spares are sized and placed for it.
+We size them from ECO B, the larger of the two changes, mapped onto spare kinds, and add a reserve for unknown changes in every bay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - bay
+     - groups
+     - gates a group
+     - flops a group
+   * - compare
+     - pass, by the mask register and the majority array
+     - 16
+     - 19: nor2 6, xor2 3, xnor2 3, nand4, nor4, nor3, a21oi, a22oi, nand2, inv
+     - 1 clk
+   * - control
+     - control
+     - 8
+     - 18 (reserve)
+     - 1 clk, 1 pclk
+   * - even, odd
+     - even line, odd line
+     - 4 each
+     - 18 (reserve)
+     - 1 clk
+   * - pass
+     - pass
+     - 12
+     - 18 (reserve)
+     - 1 clk
+   * - result
+     - result
+     - 6
+     - 18 (reserve)
+     - 1 clk
+
+A reserve group holds inv 2, nand2 2, nor2 2, nand3 2, and one each of and2, or2, xor2, xnor2, a21oi, o21ai, nor3, a22oi, mux2 and buf_2, which together build any small function of a few inputs.
+Every group also holds two antenna diodes, one free tielo and one free tiehi (constants for a change, with no net), and its own tie cells.
+
+- Size. The patch stage maps ECO B onto 201 spare gates: nor2 81, xnor2 25, xor2 24, nand4 12, inv 8, a21oi 8, nor3 7, a22oi 7, nor4 6, nand3 6, mux2 4, o21ai 4, nand2 4, or2 3, and2 2, about 150 of them in the compare. The compare groups hold 304 gates, so the compare takes half of them, wherever its 64 bits fall. The reserve groups hold 612 gates, and after ECO B 715 spare gates remain, 2.1% of the base's 33,867 routed cells.
+- Flops. ECO B takes seven clk and two pclk spare flops. The 58 spare flops (50 on clk, 8 on pclk) are scan flops (sdfrbpq_1) with D tied low and RESET_B tied high, on their clock's root net before the tree is built, so the tree builder hangs them on the leaves of their bay's tap, and the scan stitch puts them in the chains by location like any other flop. The pclk flops stand in the control bay only, since pclk clocks only the register file and its synchronizers.
+- Groups. A group is about 31 cells in six columns at 7.2 um (43 um by about 23 um), small enough for the router to reach every pin. Each spare cell is legalized with a free site on each side. Each gate input is tied low by the group's own tie cells, at most eight inputs to a tie cell, so no spare input floats, and the two diodes hang on a low tie net, from which a change takes them.
+- Places. The groups of a set are wanted at the centres of a k-means split of the cells that they serve (the mask register and majority cells for the compare set, all of the bay's cells otherwise). Each group then takes the tile of 20 um nearby with the least routing demand (half-perimeter of each net spread over its box, on the global placement) and cell area, each against the bay's median, where 120 um of distance counts as much as twice the median load. No group stands within 60 um of a macro's pin edge, where the macro's pins climb through every layer (the hot column along u_bank_e1 on the base's congestion map), or within 20 um of another group.
+- Reach. A change takes the nearest free spare of each kind within 300 um (setting eco.spare_distance).
+
+The compare groups cannot stand by each mask bit, because the mask register lies at u_bank_e1's pin edge: its 64 flops fill the 60 um in front of the macro (x from 2060 to 2121 um) over the whole height of the array.
+They stand just west of it, between the majority cells and the keep-out, at 20 to 100 um from the bits that they serve.
+
+Metal-only form of ECO B
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+ECO B's patched cone is resynthesized by ABC onto the kinds of free spare gate, and each gate then takes the nearest free spare of its kind, the gates with the fewest spares in reach first.
+Each bit of the compare takes a nor2 (``smoothed[n]`` and ``same_candidate``, which is the inverted ``pass_mask[n]``) and an xor2 or xnor2 with ``mask_q[n]``, and each quarter's 16 results reduce through nand4 and nor4 or nor3 gates into its flag flop.
+The four flag flops are the compare groups' spare flops nearest to their quarters' bits, and ``exit_check``, ``early_exit_copy`` and ``early_exit_q`` take the nearest clk spare flops to their inputs, ``early_exit`` and ``early_exit_hold`` the pclk spares of the control bay.
+Their clock leaves and chain places are those that the base gave the spares.
+
+The flag path is the mask update path up to the majority outputs, then four gates: nor2_1, xor2_1, nand4_1 and nor4_1.
+In run 021 the majority output of the worst path left at 7.854 ns and five drive-2 gates beside their loads took 1.98 ns to the flag flop, against a capture edge that gave +0.225 ns.
+Four drive-1 spares with 20 to 100 um of wire between them cost about the same as five placed gates, so we expect the flag path within about 0.2 ns of zero at slow.
+If it misses, the patch splits the compare into eighths (eight flag flops of the compare groups, and a nor2 after two nand4 in place of a nor4), which saves about 0.3 ns, rather than changing the base.
+
+Each majority output gains the nor2's pin and 20 to 100 um of wire, which costs the mask update path a few tens of ps against the 2 ns that the base keeps.
+
+Antennas
+^^^^^^^^
+
+A metal-only change can add no diode.
+New nets are short (within the reach above, mostly within one compare group's neighbourhood), and the router's own layer changes keep most of them within the antenna rule.
+Where the routed change still breaks it, the ECO stage takes the free spare diode nearest to the pin at fault off its tie net, connects it to the net, and routes both nets again, for up to three rounds (flow/eco_metal.tcl).
+Every group holds two diodes, 100 in all.
 
 ECO A: ties to background
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,8 +286,12 @@ ECO A: ties to background
 In u_engine.u_assign each pixel's vote ``pixel_foreground[n]`` becomes ``pixel_less[n]``, so a pixel with equal foreground and background errors goes to background.
 The revision's model assigns with ``<`` where the base uses ``<=``, and the rule of the Function section (ties to foreground) then holds for the base only.
 ``pixel_equal`` loses its only load, the OR gate of each pixel, and the patched RTL drops it.
-The 64 equality comparators of the routed base can stay in place unconnected.
 No register is added or changed.
+
+As a metal-only change, ECO A ties one input pin in each pixel's vote to a constant and changes nothing else.
+Synthesis folded the OR into different gates from pixel to pixel (an or2 on most, an o21ai, nand3, nand4 or a21o on others), so the patch looks for the pin in each pixel's cone whose constant gives ``pixel_less``, a pin whose gate feeds nothing else on the way, and finds one for every pixel: the ``pixel_equal`` input of an or2 tied low, or the pin that carries the inverted term tied high.
+The constants come from the spares' free tie cells, each shared by up to eight pins.
+The equality comparators stay in place with their inputs connected, and a net that loses its last load is taken off its driver.
 
 When ``f`` equals ``b`` the new mask stays all ones, as in the Function section.
 The base sets it by an override (``same_candidate`` ORed into every bit ahead of the mask register), and the revision keeps the override and the model's rule.

@@ -9,9 +9,10 @@ ECO_BASE ?= build/bbe
 ECO_THREADS ?= 4
 # Revisions that change metal and via layers only, on the base's spare cells (flow/eco_metal.tcl). Any
 # other revision is an all-layer change (flow/eco_route.tcl), and those in ECO_REPAIR may go on to the
-# repair stage when their routed database misses an electrical limit or setup.
-ECO_METAL ?= a b
-ECO_REPAIR ?=
+# repair stage when their routed database misses an electrical limit or setup. ECO B's metal-only form
+# missed the flag path's setup in its attempts (README, Open items), so it stays an all-layer change.
+ECO_METAL ?= a
+ECO_REPAIR ?= b
 ECO_ROOT ?= build
 ECO_BASE_TARGET ?= final
 ECO_SOURCE ?= yes
@@ -22,7 +23,8 @@ eco_rtl = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(
 define eco_revision
 eco_$(1)_build = $(ECO_ROOT)/$(2)
 eco_$(1)_script = $(if $(filter $(1),$(ECO_METAL)),flow/eco_metal.tcl,flow/eco_route.tcl)
-eco_$(1)_env = BUILD=$$(eco_$(1)_build) DESIGN=$$(eco_$(1)_build)/src/design.json ECO_BASE=$(ECO_BASE)
+eco_$(1)_env = BUILD=$$(eco_$(1)_build) DESIGN=$$(eco_$(1)_build)/src/design.json ECO_BASE=$(ECO_BASE) \
+    ECO_MODE=$(if $(filter $(1),$(ECO_METAL)),metal,all)
 
 eco-$(1)-synth: $(if $(ECO_SOURCE),eco-$(1)-source)
 	$$(eco_$(1)_env) $$(STAGE) synth --design top files clocks \

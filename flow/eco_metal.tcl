@@ -94,6 +94,24 @@ dict for {key value} $counts {
 }
 step edits
 
+# ESTIMATE BEFORE ROUTING
+# The changed nets are estimated from placement and every other net keeps the base's extraction, so that
+# a change that cannot meet timing is seen before the router runs.
+set sta_nets [base_extraction]
+dict for {name net} $nets {
+    if {[dict exists $sta_nets $name]} {
+        est::estimate_parasitic_net [dict get $sta_nets $name]
+    }
+}
+set winners [get_cells [setting timing winner_registers]*]
+set mask_pins [get_pins [setting timing mask_register]*/D]
+set format {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
+report_checks -path_delay max -corner slow {*}$format > $reports/eco_estimate_setup.txt
+report_checks -path_delay min -corner fast {*}$format > $reports/eco_estimate_hold.txt
+puts "eco: estimate before routing: setup at slow [worst max slow], hold at fast [worst min fast],\
+    mask update path [worst max slow -from $winners -to $mask_pins]"
+step estimate
+
 # SPARE DIODES
 # A net that breaks the antenna rule takes the free spare diode nearest to its worst gate pin. Free
 # diodes hang on a spare group's low tie net.
@@ -245,13 +263,10 @@ if {$hold < 0} {
 
 # SUMMARY
 # The mask update path, and the spare flops that took a register, on the corner-scaled extraction.
-set winners [get_cells [setting timing winner_registers]*]
-set mask_pins [get_pins [setting timing mask_register]*/D]
 set spare_pins {}
 foreach name [lsearch -all -inline $spares_used spare_*flop*] {
     lappend spare_pins $name/D
 }
-set format {-format full_clock_expanded -fields {slew cap fanout} -digits 3}
 report_checks -path_delay max -corner slow -from $winners -to $mask_pins {*}$format > $reports/eco_mask_path.txt
 
 set kinds {}

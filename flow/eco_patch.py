@@ -524,10 +524,11 @@ def anchor(net_name, place, forbidden):
     # would bypass the port buffer.
     buffered = [name for name in names if not (layout.nets[name].driver and layout.nets[name].driver[0] == "port")]
     names = buffered or names
-    if net_name in names:
+    # A net at its fanout limit takes no further load while another of the same value has room.
+    roomy = [name for name in names if len(layout.live_loads(layout.nets[name])) < eco["fanout_limit"]]
+    if net_name in roomy or (net_name in names and not roomy):
         return net_name
-    # A net at its fanout limit takes no further load.
-    names = [name for name in names if len(layout.live_loads(layout.nets[name])) < eco["fanout_limit"]]
+    names = roomy or names
     if not names:
         return None
     return min(names, key=lambda name: distance(layout.place(layout.nets[name]) or place, place))
@@ -762,7 +763,7 @@ def redrive(name, result):
 # CONSTANTS
 # In a metal-only change a constant comes from a free tie cell of the spares, each shared by up to the
 # fanout limit of loads, nearest first.
-metal_only = eco["metal_only"]
+metal_only = os.environ.get("ECO_MODE", "metal") == "metal"
 constant_nets = []
 
 
@@ -972,13 +973,14 @@ sweep()
 # MAPPING ONTO THE SPARE KINDS
 # For a metal-only change the new logic is mapped again by ABC onto the kinds of gate that free spares
 # offer, from the Liberty functions of the gates that the patch built.
-def remap():
-    new = [name for name in layout.cells if name not in before]
+def remap(new=None, barred_kinds=()):
+    if new is None:
+        new = [name for name in layout.cells if name not in before]
     if not new:
         return
     kinds = sorted({cell.master for cell in layout.cells.values()
                     if cell.spare and cell.kind == "logic" and cell.name in unloaded and library[cell.master]["inputs"]
-                    and not any(layout.is_output(cell, pin) for pin in cell.pins)})
+                    and not any(layout.is_output(cell, pin) for pin in cell.pins)} - set(barred_kinds))
     ids = {}
 
     def word(net_name):
@@ -1135,6 +1137,8 @@ def fresh_pin(cell_name, pin, net_name):
 
 
 def buffer_nets():
+    global free_buffers
+    free_buffers = [cell for cell in free_gates if cell.master == eco["buffer"]]
     added = 0
     work = sorted({net for name, cell in layout.cells.items() for pin, net in cell.pins.items()
                    if net in layout.nets and fresh_pin(name, pin, net)})
@@ -1155,28 +1159,36 @@ def buffer_nets():
             work.append(net_name)
             continue
         start = layout.place(net)
-        far = [pin for pin in loads if distance(start, place_of(*pin)) > eco["buffer_span"] * layout.dbu]
-        if far and (fresh_pin(*net.driver, net_name) or fresh):
-            places = [place_of(*pin) for pin in far]
+        span = eco["buffer_span"] * layout.dbu
+        far = [pin for pin in (loads if fresh_pin(*net.driver, net_name) else fresh) if distance(start, place_of(*pin)) > span]
+        if not far:
+            continue
+        # far pins west and east of the driver get a chain each
+        for side in ([pin for pin in far if place_of(*pin)[0] < start[0]], [pin for pin in far if place_of(*pin)[0] >= start[0]]):
+            if not side:
+                continue
+            places = [place_of(*pin) for pin in side]
             target = (sum(x for x, _ in places) // len(places), sum(y for _, y in places) // len(places))
-            steps = int(distance(start, target) // (eco["buffer_span"] * layout.dbu)) + 1
+            if distance(start, target) <= span:
+                continue
+            # the next buffer is the free spare buffer within the span that comes nearest to the far pins
+            steps = int(distance(start, target) // span) + 1
             point = (start[0] + (target[0] - start[0]) // steps, start[1] + (target[1] - start[1]) // steps)
+            spares_in_span = [cell for cell in free_buffers if distance(start, (cell.x, cell.y)) <= span
+                              and distance((cell.x, cell.y), target) < distance(start, target) - span // 4]
+            if spares_in_span:
+                chosen = min(spares_in_span, key=lambda cell: distance((cell.x, cell.y), target))
+                free_buffers.remove(chosen)
+                point = (chosen.x, chosen.y)
             output = add_gate(eco["buffer"], {"A": net_name}, "X", point)
-            for cell_name, pin in far:
+            for cell_name, pin in side:
                 layout.connect(cell_name, pin, output)
             pinned.add(layout.nets[output].driver[0])
-            layout.cells[layout.nets[output].driver[0]].x, layout.cells[layout.nets[output].driver[0]].y = point
             work.append(output)
             added += 1
     return added
 
 
-if metal_only:
-    print(f"eco_patch: {buffer_nets()} buffers for fanout and long nets")
-    reindex()
-    left = wrong_points()
-    if left:
-        fail(f"{len(left)} points are wrong after buffering, for example {left[:5]}")
 
 
 # PLACES OF THE NEW GATES
@@ -1218,19 +1230,64 @@ def spare_choices(cell):
             and distance((spare.x, spare.y), (cell.x, cell.y)) <= reach]
 
 
-# The gates with the fewest spares in reach choose first.
-for name in sorted(new_cells, key=lambda name: (len(spare_choices(layout.cells[name])), name)):
-    cell = layout.cells[name]
-    choices = spare_choices(cell)
-    if not choices:
-        continue
-    spare = min(choices, key=lambda spare: distance((spare.x, spare.y), (cell.x, cell.y)))
-    free_gates.remove(spare)
-    connections = dict(cell.pins)
-    layout.remove_cell(name)
-    for pin, net_name in connections.items():
-        layout.connect(spare.name, pin, net_name)
-    new_cells.remove(name)
+# Gates take spares in rounds: in each round the tenth of the gates nearest to a free spare of their kind
+# take it, and the rest are placed again between what now stands, so that a gate whose nearest spare is
+# gone follows its neighbours rather than its first place.
+def take_spares():
+    while True:
+        offers = []
+        for name in new_cells:
+            cell = layout.cells[name]
+            choices = spare_choices(cell)
+            if choices:
+                spare = min(choices, key=lambda spare: distance((spare.x, spare.y), (cell.x, cell.y)))
+                offers.append((distance((spare.x, spare.y), (cell.x, cell.y)), name, spare))
+        if not offers:
+            return
+        offers.sort(key=lambda offer: (offer[0], offer[1]))
+        taken = set()
+        for _, name, spare in offers[:max(len(offers) // 10, 1)]:
+            if spare.name in taken:
+                continue
+            taken.add(spare.name)
+            free_gates.remove(spare)
+            connections = dict(layout.cells[name].pins)
+            layout.remove_cell(name)
+            for pin, net_name in connections.items():
+                layout.connect(spare.name, pin, net_name)
+            new_cells.remove(name)
+        relax([name for name in new_cells if name not in pinned])
+
+
+take_spares()
+if metal_only:
+    # Gates left without a spare of their kind in reach are mapped again without that kind, up to three
+    # times, and placed between the gates that now stand.
+    barred = set()
+    for _ in range(3):
+        left = [name for name in new_cells if layout.cells[name].master != eco["buffer"]]
+        if not left:
+            break
+        barred |= {layout.cells[name].master for name in left}
+        before_remap = set(layout.cells)
+        remap(left, barred)
+        new_cells[:] = [name for name in new_cells if name in layout.cells] + \
+            [name for name in layout.cells if name not in before_remap]
+        relax([name for name in new_cells if name not in pinned])
+        take_spares()
+    reindex()
+    if wrong_points():
+        fail(f"points are wrong after mapping again, for example {wrong_points()[:5]}")
+    # buffers are planned once the gates stand on their spares, from the real lengths of the new nets
+    before_buffers = set(layout.cells)
+    print(f"eco_patch: {buffer_nets()} buffers for fanout and long nets")
+    reindex()
+    left = wrong_points()
+    if left:
+        fail(f"{len(left)} points are wrong after buffering, for example {left[:5]}")
+    new_cells += [name for name in layout.cells if name not in before_buffers]
+    relax([name for name in new_cells if name not in pinned])
+    take_spares()
 if metal_only and new_cells:
     wanted = {}
     for name in new_cells:

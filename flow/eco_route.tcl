@@ -129,15 +129,7 @@ step "edits and legalization"
 # placement. Each changed net is repaired on its own against the fanout, slew and capacitance limits.
 # Setup repair then takes the paths under the margin, which the base meets on its own extraction, so
 # that only paths through the changes are repaired.
-estimate_parasitics -placement
-foreach corner $::corners {
-    read_spef -corner $corner $::env(ECO_BASE)/6_final_$corner.spef
-}
-# get_nets misses database names that hold escaped brackets, so the nets are found through a map.
-set sta_nets {}
-foreach net [get_nets *] {
-    dict set sta_nets [[sta::sta_to_db_net $net] getName] $net
-}
+set sta_nets [base_extraction]
 set changed_nets {}
 foreach name [dict keys [lindex [changes $original] 1]] {
     lappend changed_nets [dict get $sta_nets $name]

@@ -438,3 +438,20 @@ proc antennas_now {prefix} {
     check_antennas -report_file $::build/reports/antenna_${prefix}_before.txt
     return [antenna_nets $::build/reports/antenna_${prefix}_before.txt]
 }
+
+
+# BASE EXTRACTION
+# An ECO's nets are estimated from placement and every other net takes the base's extraction at each
+# corner. Returns a map from database net name to timing net, since get_nets misses database names that
+# hold escaped brackets.
+proc base_extraction {} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner $::env(ECO_BASE)/6_final_$corner.spef
+    }
+    set sta_nets {}
+    foreach net [get_nets *] {
+        dict set sta_nets [[sta::sta_to_db_net $net] getName] $net
+    }
+    return $sta_nets
+}

@@ -52,6 +52,8 @@ config = settings.load()
 for section in arguments.settings:
     digest.update(json.dumps(config[section], sort_keys=True).encode())
 digest.update(os.environ.get("THREADS", "4").encode())
+# an ECO revision's mode (metal-only or all layers); empty for the base, which leaves its hash as it was
+digest.update(os.environ.get("ECO_MODE", "").encode())
 key = digest.hexdigest()
 
 stamp = stamps / f"{arguments.name}.json"

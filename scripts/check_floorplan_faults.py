@@ -18,8 +18,8 @@ RULES = {
     "padding": ("spare padding",),
     "congestion": ("spare congestion",),
 }
-# A moved group is legalized with the spares' padding, as at the resize stage, so that its cells overlap
-# nothing and only the rule under test can see the move.
+# A moved group keeps its own rows, free sites and end fillers, and is legalized as at the resize stage,
+# which moves the base's cells off the FIRM spares, so that only the rule under test can see the move.
 LEGALIZE = """read_db $env(FAULT_DB)
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]]} {
@@ -76,7 +76,7 @@ def find(block, name):
 
 
 def group_cells(block, prefix):
-    cells = [inst for inst in block.getInsts() if inst.getName().startswith(prefix + "_")]
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith((prefix + "_", "fill_" + prefix + "_"))]
     if not cells:
         raise FaultError(f"no cells in group {prefix}")
     return cells
@@ -100,7 +100,10 @@ def shift(block, cells, dx, dy):
     dy = round(dy / (2 * site.getHeight())) * 2 * site.getHeight()
     for inst in cells:
         x, y = inst.getLocation()
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
         inst.setLocation(x + dx, y + dy)
+        inst.setPlacementStatus(status)
 
 
 def release(inst):
@@ -119,11 +122,11 @@ def remove_spare(block):
 
 
 def crowd_groups(block):
-    target = centre(group_cells(block, "spare_pass_5"))
+    target = bounds(group_cells(block, "spare_pass_5"))
     cells = group_cells(block, "spare_pass_2")
-    x, y = centre(cells)
-    shift(block, cells, target[0] + 10 * block.getDbUnitsPerMicron() - x, target[1] - y)
-    return "spare_pass_2 moved to 10 um east of spare_pass_5's centre and legalized"
+    x0, y0, _, _ = bounds(cells)
+    shift(block, cells, target[2] + 2 * block.getDbUnitsPerMicron() - x0, target[1] - y0)
+    return "spare_pass_2 moved to 2 um east of spare_pass_5 and legalized"
 
 
 def enter_keepout(block):
@@ -175,15 +178,23 @@ def swap_clock(block):
 
 
 def abut_neighbour(block):
-    spare = find(block, "spare_result_1_nand2_1_0").getBBox()
-    row = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getBBox().yMin() == spare.yMin()
-           and inst.getBBox().xMax() <= spare.xMin() and not inst.getName().startswith("spare_")]
-    if not row:
-        raise FaultError("spare_result_1_nand2_1_0 has no cell to its left")
+    """Takes away the filler that holds the free site at the west end of a row of spare_result_1 and
+    moves the base cell beside it up to the row's first spare."""
+    cap = find(block, "fill_spare_result_1_0_west")
+    box = cap.getBBox()
+    first = [inst for inst in block.getInsts() if inst.getName().startswith("spare_result_1_")
+             and inst.getBBox().yMin() == box.yMin() and inst.getBBox().xMin() >= box.xMax()]
+    row = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.getBBox().yMin() == box.yMin()
+           and inst.getBBox().xMax() <= box.xMin() and not inst.getMaster().getName().startswith("sg13g2_fill")]
+    if not first or not row:
+        raise FaultError("the first row of spare_result_1 has no spare or no cell to its west")
+    spare = min(first, key=lambda inst: inst.getBBox().xMin())
     neighbour = max(row, key=lambda inst: inst.getBBox().xMax())
+    odb.dbInst_destroy(cap)
     x, y = neighbour.getLocation()
-    neighbour.setLocation(x + spare.xMin() - neighbour.getBBox().xMax(), y)
-    return f"{neighbour.getName()} moved to abut spare_result_1_nand2_1_0"
+    neighbour.setPlacementStatus("PLACED")
+    neighbour.setLocation(x + spare.getBBox().xMin() - neighbour.getBBox().xMax(), y)
+    return f"{neighbour.getName()} moved to abut {spare.getName()}"
 
 
 def load_tiles(block):

@@ -10,8 +10,8 @@ gds = "build/eco_b/6_final.gds"
 # The revision is a change of the routed base: the clock tree, the ports and the outline stay as built.
 [frozen]
 start = "build/bbe/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-reason = "A metal-only functional ECO on the routed base: it reconnects spare gates, flops, diodes and tie cells that the base already holds, and adds, moves, resizes and removes no cell."
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "An all-layer functional ECO on the routed base: new gates stand beside the changed logic and the new registers take spare flops that already hang on clock leaves and in scan chains. Its metal-only form missed the flag path's setup, so the base layers are not kept."
 
 [[goal]]
 figure = "eco_cells"
