@@ -152,7 +152,7 @@ image: resize
 # Route guides against free tracks, in each global-routing cell.
 congestion: groute
 	$(STAGE) congestion --after groute --inputs scripts/congestion.py --outputs $(BUILD)/congestion.png -- \
-	    $(ODB) scripts/congestion.py $(BUILD)/11_groute.odb --out $(BUILD)/congestion.png --report $(BUILD)/reports/congestion.txt
+	    $(ODB) scripts/congestion.py $(BUILD)/11_groute.odb --out $(BUILD)/congestion.png --report $(BUILD)/reports/congestion.txt --spares
 
 image-routed: final
 	mkdir -p -m 700 $(BUILD)/runtime

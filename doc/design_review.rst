@@ -125,13 +125,13 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
    * - 22
      - The spares that the plan describes stood in no measured layout: both ECOs added cells (66 and 260) and used no spare gate, and the old mask cluster (132 cells abutted beside u_bank_e1) broke the plan's own keep-out and spacing. The spares' area was missing from the size budget.
      - serious
-     - The base is rebuilt with the spare plan, and both ECOs are taken as metal-only changes on it, with ``base_layers`` in their frozen keep lists. Size and outline gives the spares' area.
-     - Run 023: sign-off of the base and both revisions, whose frozen check compares every cell and its place, fill included, with the base.
+     - The base is rebuilt with the spare plan, and ECO A is taken as a metal-only change on it, with ``base_layers`` in its frozen keep list. ECO B's metal-only form missed the flag path's setup in two attempts (plan, Metal-only form of ECO B), so ECO B stays an all-layer change. Size and outline gives the spares' area.
+     - Open: run 024's sign-off of the rebuilt base and both revisions, whose frozen check compares every cell and its place, fill included, with the base, was stopped before its verdicts. Run 022 laid out ECO A metal-only on a trial base of the same spares, with the ECO stage's own checks only (0 cells added, moved, resized or removed).
    * - 23
      - ECO B's flag path: the plan's 1.3 ns for the compare measured 1.98 to 2.43 ns, and the flag slack follows the base's mask slack less about 2.2 ns. Drive-1 spares with wire between them and no repair stage may miss.
      - serious
-     - The ECO stage times the change on placement estimates before it routes (reports/eco_estimate_setup.txt) and refuses a routed miss. The fallback is a split into eighths in the revision's RTL patch, not a change of the base.
-     - ECO B's routing stage (eco_summary.txt, spare_flops_setup_slow) and its sign-off.
+     - The ECO stage times the change on placement estimates before it routes (reports/eco_estimate_setup.txt) and refuses a routed miss. The revision's RTL patch now splits the compare by pixel column into eight flag flops, not the base. The case holds: the metal-only form missed by 3.649 ns routed (quarters) and by 2.004 ns on the estimate (columns), and ECO B stays an all-layer change.
+     - ECO B's metal-only routing stage on run 022's trial base (eco_summary.txt, eco_estimate_setup.txt); runs/024-spares.rst.
    * - 24
      - The mask update path loses more than "a few tens of ps" to the compare's load: ECO B's placed form took it from +2.399 to +1.946 ns.
      - moderate
@@ -150,7 +150,7 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
    * - 27
      - The register table put ECO B's flops in the pass bay, while the metal-only form takes flops nearest to their inputs, and new nets of about 1 mm (the clk copy to the block's flop) had no buffers in a change that cannot add any.
      - moderate
-     - The patch takes the nearest spare flop of the right clock and chains spare buf_2 cells on any new net longer than 500 um. The register table gives the spares that run 023 used.
+     - The patch takes the nearest spare flop of the right clock and chains spare buf_2 cells on any new net longer than 500 um. In the metal-only attempts the patch took 9 and 13 spare flops (runs/024-spares.rst); the all-layer form takes the nearest spare flops too.
      - ECO B's sign-off (slew, capacitance and the 7.407 ns crossing bound).
    * - 28
      - The 16 compare groups cannot all stand within 100 um of their bits beside a 60 um keep-out.

@@ -198,7 +198,7 @@ Designed in for the ECOs
 - ECO B (early exit) compares the mask that a pass loads with the mask register, registers the result beside the mask register, and ends the pass loop a cycle later when CTRL bit 2 is set.
   The bit crosses to clk from a holding flop taken from the pclk spares, loaded with the configuration holding register and not reset by presetn, never straight from the APB register.
   In the base the bit is reserved and reads 0.
-- Spares: 916 gates, 58 scan flops, 100 antenna diodes and 100 free tie cells in 50 groups, so that both ECOs, and later changes of the chip's own, change metal and via layers only (Spares below).
+- Spares: 982 gates, 58 scan flops, 100 antenna diodes and 100 free tie outputs in 50 groups, so that ECO A, and later changes of the chip's own, change metal and via layers only (Spares below).
 
 Each ECO is a patch in eco/ against the frozen RTL, model, case generator and testbench (and, for ECO B, the interface note), applied to a copy under build/ so that the base still builds unchanged.
 
@@ -210,6 +210,7 @@ Spares
 
 A metal-only change can use only cells that stand in the base, so the spares are sized and placed for it.
 We size them from ECO B, the larger of the two changes, mapped onto spare kinds, and add a reserve for unknown changes in every bay.
+The figures below are the spares report (reports/spares.txt) and scripts/check_floorplan.py of run 024, a clean clone of 9d42522 (runs/024-spares.rst).
 
 .. list-table::
    :header-rows: 1
@@ -222,55 +223,57 @@ We size them from ECO B, the larger of the two changes, mapped onto spare kinds,
    * - compare
      - pass, by the mask register and the majority array
      - 16
-     - 19: nor2 6, xor2 3, xnor2 3, nand4, nor4, nor3, a21oi, a22oi, nand2, inv
+     - 21: nor2 6, xor2 3, xnor2 3, nand4 2, nor4, nor3, a21oi, a22oi, nand2, inv, buf_2
      - 1 clk
    * - control
      - control
      - 8
-     - 18 (reserve)
+     - 19 (reserve)
      - 1 clk, 1 pclk
    * - even, odd
      - even line, odd line
      - 4 each
-     - 18 (reserve)
+     - 19 (reserve)
      - 1 clk
    * - pass
      - pass
      - 12
-     - 18 (reserve)
+     - 19 (reserve)
      - 1 clk
    * - result
      - result
      - 6
-     - 18 (reserve)
+     - 19 (reserve)
      - 1 clk
 
-A reserve group holds inv 2, nand2 2, nor2 2, nand3 2, and one each of and2, or2, xor2, xnor2, a21oi, o21ai, nor3, a22oi, mux2 and buf_2, which together build any small function of a few inputs.
+A reserve group holds inv 2, nand2 2, nor2 2, nand3 2, buf_2 2, and one each of and2, or2, xor2, xnor2, a21oi, o21ai, nor3, a22oi and mux2, which together build any small function of a few inputs.
 Every group also holds two antenna diodes, one free tielo and one free tiehi (constants for a change, with no net), and its own tie cells.
 
-- Size. The patch stage maps ECO B onto 201 spare gates: nor2 81, xnor2 25, xor2 24, nand4 12, inv 8, a21oi 8, nor3 7, a22oi 7, nor4 6, nand3 6, mux2 4, o21ai 4, nand2 4, or2 3, and2 2, about 150 of them in the compare. The compare groups hold 304 gates, so the compare takes half of them, wherever its 64 bits fall. The reserve groups hold 612 gates, and after ECO B 715 spare gates remain, 2.1% of the base's 33,867 routed cells.
-- Flops. ECO B takes seven clk and two pclk spare flops. The 58 spare flops (50 on clk, 8 on pclk) are scan flops (sdfrbpq_1) with D tied low and RESET_B tied high, on their clock's root net before the tree is built, so the tree builder hangs them on the leaves of their bay's tap, and the scan stitch puts them in the chains by location like any other flop. The pclk flops stand in the control bay only, since pclk clocks only the register file and its synchronizers.
-- Groups. A group is about 31 cells in six columns at 7.2 um (43 um by about 23 um), small enough for the router to reach every pin. Each spare cell is legalized with a free site on each side. Each gate input is tied low by the group's own tie cells, at most eight inputs to a tie cell, so no spare input floats, and the two diodes hang on a low tie net, from which a change takes them.
-- Places. The groups of a set are wanted at the centres of a k-means split of the cells that they serve (the mask register and majority cells for the compare set, all of the bay's cells otherwise). Each group then takes the tile of 20 um nearby with the least routing demand (half-perimeter of each net spread over its box, on the global placement) and cell area, each against the bay's median, where 120 um of distance counts as much as twice the median load. No group stands within 60 um of a macro's pin edge, where the macro's pins climb through every layer (the hot column along u_bank_e1 on the base's congestion map), or within 20 um of another group.
-- Reach. A change takes the nearest free spare of each kind within 300 um (setting eco.spare_distance).
+- Counts by bay: control 152 gates, 8 clk and 8 pclk flops; even line 76 gates, 4 flops; pass 564 gates (336 in the compare groups), 28 flops; odd line 76 gates, 4 flops; result 114 gates, 6 flops. In all 982 gates, 58 flops, 100 diodes and 100 free tie outputs in 1,606 spare cells, against 35,362 cells in run 024's routed base: the reserve alone (646 gates) is 1.8% of them.
+- Size. The metal-only mapping of ECO B with the compare split by pixel column took 240 spare gates and 13 spare flops on run 022's trial base, about 150 gates in the compare; the compare groups hold 336 gates.
+- Flops. The 58 spare flops (50 on clk, 8 on pclk) are scan flops (sdfrbpq_1) with D tied low and RESET_B tied high, on their clock's root net before the tree is built, so the tree builder hangs them on the leaves of their bay's tap, and the scan stitch puts them in the chains of their own clock by location like any other flop. The pclk flops stand in the control bay only, since pclk clocks only the register file and its synchronizers.
+- Groups. A group stands FIRM on legal sites in rows of at most 43.2 um (in run 024 at most 42.7 um wide and 15.1 um tall), with a free site between cells and a fill_1 end cap holding the free site at each end of a row, so legalization and the repairs keep it compact and the router reaches every pin. Each gate input is tied low by the group's own tie cells, at most eight inputs to a tie cell, so no spare input floats (2,618 of 2,618 spare inputs driven), and the two diodes hang on a low tie net, from which a change takes them.
+- Places. The groups of a set are wanted at the centres of a k-means split of the cells that they serve (the mask register and majority cells for the compare set, all of the bay's cells otherwise). Each group then takes the tile of 20 um nearby with the least routing demand (half-perimeter of each net spread over its box, on the global placement) and cell area, each against the bay's median; tiles in the bay's busiest quarter of demand are taken only where no other is in reach. No spare stands within 60 um of a macro's pin edge, where the macro's pins climb through every layer (the hot column along u_bank_e1 on the congestion map), and groups stand at least 5 um apart (nearest 11.3 um in run 024).
+- Congestion under the groups. scripts/check_floorplan.py holds the worst global-route tile under each group to 0.75. On run 024's global route spare_compare_14 reaches that limit (reported as above it) and fails the rule; the other 49 pass. runs/024-congestion.png outlines the groups over the map.
+- Reach. A change takes the nearest free spare of each kind within 350 um (setting eco.spare_distance).
 
 The compare groups cannot stand by each mask bit, because the mask register lies at u_bank_e1's pin edge: its 64 flops fill the 60 um in front of the macro (x from 2060 to 2121 um) over the whole height of the array.
-They stand just west of it, between the majority cells and the keep-out, at 20 to 100 um from the bits that they serve.
+They stand west of it, between the majority cells and the keep-out; in run 024 their places lie 10 to 210 um from their wanted centres (reports/spares.txt).
 
 Metal-only form of ECO B
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-ECO B's patched cone is resynthesized by ABC onto the kinds of free spare gate, and each gate then takes the nearest free spare of its kind, the gates with the fewest spares in reach first.
-Each bit of the compare takes a nor2 (``smoothed[n]`` and ``same_candidate``, which is the inverted ``pass_mask[n]``) and an xor2 or xnor2 with ``mask_q[n]``, and each quarter's 16 results reduce through nand4 and nor4 or nor3 gates into its flag flop.
-The four flag flops are the compare groups' spare flops nearest to their quarters' bits, and ``exit_check``, ``early_exit_copy`` and ``early_exit_q`` take the nearest clk spare flops to their inputs, ``early_exit`` and ``early_exit_hold`` the pclk spares of the control bay.
+ECO B's patched cone is resynthesized by ABC onto the kinds of free spare gate, and each gate then takes the nearest free spare of its kind, in rounds: in each round the tenth of the gates nearest to a free spare take it and the rest are placed again between what stands. Gates left without a spare of their kind in reach are mapped again without that kind, up to three times, and new nets longer than 500 um or with loads beyond the fanout limit are buffered on free spare buf_2 cells.
+Each bit of the compare takes a nor2 (``smoothed[n]`` and ``same_candidate``, which is the inverted ``pass_mask[n]``) and an xor2 or xnor2 with ``mask_q[n]``, and each flag's bits reduce through nand4 and nor4 or nor3 gates into its flag flop.
+The flag flops are the compare groups' spare flops nearest to their bits, and ``exit_check``, ``early_exit_copy`` and ``early_exit_q`` take the nearest clk spare flops to their inputs, ``early_exit`` and ``early_exit_hold`` the pclk spares of the control bay.
 Their clock leaves and chain places are those that the base gave the spares.
 
-The flag path is the mask update path up to the majority outputs, then four gates: nor2_1, xor2_1, nand4_1 and nor4_1.
-In run 021 the majority output of the worst path left at 7.854 ns and five drive-2 gates beside their loads took 1.98 ns to the flag flop, against a capture edge that gave +0.225 ns.
-Four drive-1 spares with 20 to 100 um of wire between them cost about the same as five placed gates, so we expect the flag path within about 0.2 ns of zero at slow.
-If it misses, the patch splits the compare into eighths (eight flag flops of the compare groups, and a nor2 after two nand4 in place of a nor4), which saves about 0.3 ns, rather than changing the base.
+The plan expected the flag path within about 0.2 ns of zero at slow. It missed, on run 022's trial base (spares as in run 024, from a clean clone of c50de1c):
 
-Each majority output gains the nor2's pin and 20 to 100 um of wire, which costs the mask update path a few tens of ps against the 2 ns that the base keeps.
+- Attempt 1, quarter flags as in release 1.2, gates assigned greedily: 234 spare gates (37 of them buf_2) and 9 spare flops, 503 nets rerouted in 20 minutes; setup at slow -3.649 ns on the flag flops. The worst path leaves the majority o21ai, whose output now carries 88 fF (1.09 ns), then crosses drive-1 spares in five groups (compare_13, 9, 0, 4 and pass_10), 0.5 to 1.4 ns each. The mask update path kept +1.195 ns, and mask_q[10]/Q broke its capacitance limit. The stage refused the database.
+- Attempt 2, the compare split by pixel column into eight flag flops (a column's eight bits lie together along the mask register), spares taken in rounds and gates mapped again: 240 spare gates and 13 spare flops; the estimate before routing gave -2.004 ns at slow, whose worst path was a pclk register read (apb_addr[3] to u_regs.apb_rdata[4]) through spare nor3 and nand3 gates with 1.2 ns slews, and +1.498 ns on the mask update path. Its routing was stopped.
+
+What limits it: the spares stand 50 to 300 um from the bits they serve, a drive-1 spare on that wire costs 0.5 to 1.4 ns where a placed drive-2 gate beside its loads costs about 0.4 ns, and every majority output gains a far load. The plan asked for three well-founded attempts before the fallback; a third (for instance one register stage between the compare and the flag in the patch, or compare groups with drive-2 gates in the base) was not made in the time. ECO B therefore stays an all-layer change (eco/layout.mk: ECO_METAL a, ECO_REPAIR b), and its configuration does not keep ``base_layers``.
 
 Antennas
 ^^^^^^^^
@@ -373,6 +376,7 @@ The first estimate was about 100 cells: 64 XNOR gates and about 21 reduction gat
 - The flag's input is the mask update path up to the majority outputs, then 64 XNOR gates and a reduction tree, an estimated 1.3 ns at slow for the whole 64-bit tree. Each majority output gains one gate load.
   Against the 2 ns that the base keeps on the mask update path, and with the flag flops capturing 0.3 ns early, the flag path keeps 2.0 - 1.3 - 0.3 = 0.4 ns at slow. On run 012 (mask update path +2.289 ns on sign-off's parasitics) it would keep about 0.7 ns.
   The margin was thin, and the first layout with one flag flop on ``mask_d == mask_q`` missed it (Layout of the revisions), so the compare is split into quarters, each a 16-bit tree two levels shorter, and takes ``pass_mask`` instead of ``mask_d``.
+  For the metal-only attempts the patch splits it further, by pixel column into eight flag flops (``column_unchanged``), each an 8-bit tree whose bits lie together along the mask register; the patch keeps that form (Metal-only form of ECO B).
   ``mask_d`` also carries ``setup_valid``, whose buffered fan-out from the result bay reaches the mask register about 4 ns after the clock edge; resynthesized into the compare, it set the quarter flops' worst path (-1.3 ns before repair).
 - ``exit_check`` and the new terms of ``next_pass`` and ``finish`` run from flops through two or three gates, off the mask path. ``finish`` already reaches the sequencer from the pass bay in the base.
 
@@ -427,6 +431,8 @@ Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``; the figures are run 021's, where the base is bit for bit run 019's (runs/021-release.rst).
+The table is release 1.2's, on the base without the spare groups. On the rebuilt base ECO A is a metal-only change and ECO B an all-layer change with the column-split compare; run 024's sign-off of them was stopped before its verdicts, so neither has figures from a signed-off run yet.
+ECO A's metal-only form on run 022's trial base (spares as in run 024) tied 64 pins to 27 spare tie cells (17 tielo, 10 tiehi), added, moved, resized and removed no cell, rerouted 42 nets in 10 minutes, and kept setup +0.219 ns, hold +0.060 ns and the mask update path +2.487 ns (ECO stage's figures, not sign-off's).
 
 .. list-table::
    :header-rows: 1

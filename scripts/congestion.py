@@ -264,6 +264,8 @@ if __name__ == "__main__":
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--direction", choices=("max", "H", "V"), default="max", help="ratio shown in the heat map")
     parser.add_argument("--adjustment", default="", help="share of tracks held back per layer, e.g. Metal2=0.3,Metal3=0.2")
+    parser.add_argument("--spares", action="store_true",
+                        help="outline each spare group (cells named spare_<set>_<number>_*) in magenta over the map")
     args = parser.parse_args(sys.argv[1:])
 
     db = odb.dbDatabase.create()
@@ -380,6 +382,24 @@ if __name__ == "__main__":
         image[bottom - 1:bottom + 1, left:right + 1] = 0
         image[top:bottom + 1, left:left + 2] = 0
         image[top:bottom + 1, right - 1:right + 1] = 0
+
+    # Spare groups: the box of each group's cells, widened to at least 3 pixels so that it shows.
+    if args.spares:
+        groups = {}
+        for inst in block.getInsts():
+            parts = inst.getName().split("_")
+            if parts[0] != "spare" or len(parts) < 4 or not parts[2].isdigit():
+                continue
+            box = inst.getBBox()
+            x0, y0, x1, y1 = groups.get((parts[1], parts[2]), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            groups[(parts[1], parts[2])] = (min(x0, box.xMin()), min(y0, box.yMin()), max(x1, box.xMax()), max(y1, box.yMax()))
+        if not groups:
+            fail(f"{args.odb} holds no spare group")
+        for x0, y0, x1, y1 in groups.values():
+            left, right = to_pixel_x(x0), max(to_pixel_x(x1 - 1), to_pixel_x(x0) + 2)
+            top, bottom = to_pixel_y(y1 - 1), max(to_pixel_y(y0), to_pixel_y(y1 - 1) + 2)
+            image[top:bottom + 1, left:right + 1] = (230, 0, 230)
+        print(f"spare groups outlined: {len(groups)}")
 
     raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
     with open(args.out, "wb") as handle:

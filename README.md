@@ -11,6 +11,16 @@ Signal wires and the supply grid are left out; the global-route congestion map i
 
 ## Status
 
+Release 2.0 (spares for metal-only changes) is open and not signed off; the last signed-off release is v1.2, whose figures follow below.
+
+- The base now holds 50 spare groups for metal-only changes: 982 gates, 58 scan flops (50 clk, 8 pclk), 100 antenna diodes and 100 free tie outputs, 1,606 cells (plan, Spares; runs/024-spares.rst). ![Congestion map of run 024 with the spare groups in magenta](runs/024-congestion.png)
+- Run 024, a clean clone of 9d42522 with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record`. The base's stages took 152 minutes, and its final stage gave setup +0.193 ns at slow, hold +0.016 / +0.055 / +0.077 ns at fast / typical / slow, and the mask update path +2.430 ns (the flow's own timing, not sign-off's). The run was stopped at hand-in while the base's sign-off and the ECO layouts were running, so the rebuilt base, ECO A and ECO B have no sign-off verdict, no release run, no record in runs/signoff.csv and no v2.0 tag.
+- ECO A is a metal-only change (its configuration keeps `base_layers`): in run 024 its patch tied 64 pins to 23 spare constant nets and added, moved, resized or removed no cell. On run 022's trial base the same form routed 42 nets in 10 minutes with setup +0.219 ns and the mask update path +2.487 ns (ECO stage's figures).
+- ECO B is not metal-only: its metal-only form missed the flag path's setup at slow by 3.649 ns routed (quarter flags) and by 2.004 ns on the estimate before routing (column flags), on run 022's trial base. What limits it: spares 50 to 300 um from the bits they serve, drive-1 spare gates costing 0.5 to 1.4 ns each on that wire, and the extra far load on each majority output. Only two of the three attempts that the plan asks for were made. ECO B stays an all-layer change with the repair stage (eco/layout.mk: `ECO_METAL=a`, `ECO_REPAIR=b`), its configuration does not keep `base_layers`, and its compare is now split by pixel column (eight flag flops); in run 024 its patch added 177 gates and put its 13 registers on spare flops. `make eco-b-function` on 9d42522 passed (design, bench, coverage, mutants; early exit 117.3 cycles per block).
+- Open checks on run 024: scripts/check_floorplan.py fails its spare congestion rule on the global-route database (spare_compare_14 under a tile of 0.75, the rule's limit; 53 other checks pass), and the base's final stage lists two fanout misses against a limit of 8 (wire7432/X 14 loads, u_engine.u_assign.mask_q[39]/Q 9), which were not examined.
+
+### Release 1.2 (run 021)
+
 The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
 Run 021 built the base and both ECO revisions from a clean clone with an empty build folder: `make flow` at b282b59, then `make signoff SIGNOFF_FLAGS=--record` at c01ca10, which found every base stage up to date, since c01ca10 changes no file that a base stage reads; ab2ded1 (signoff/pending emptied) was pulled in before ECO B's sign-off (runs/021-release.rst).
 The base's databases are bit for bit run 019's (runs/019-signoff.rst), and ECO A's final database is bit for bit run 020's.
@@ -26,7 +36,7 @@ Release runs (`signoff run signoff/NAME.toml --release`) on the same databases:
     SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS bbe_eco_b: 31 passed; not applicable: rebuilt, levels, faults
 
-All three revisions are signed off and released, and signoff/pending is empty.
+All three revisions of v1.2 are signed off and released, and signoff/pending is empty.
 A second `make eco-a-layout eco-b-layout` in the clone found every stage up to date.
 ECO B's compare registers each quarter of the mask in a spare flop of its own and takes the mask that a pass loads, where the plan's first form had one flag flop on ``mask_d == mask_q``, which missed setup by 0.161 ns in run 020 (plan, ECO B and Layout of the revisions).
 The release is tagged v1.2 on the commit that records run 021. v1.1 (b282b59) held the base and ECO A with ECO B open, and v1.0 (e814c15) the same base and an earlier ECO A.
@@ -58,13 +68,13 @@ The size check passes: the specification's 31,000 cells was a first estimate, wh
 Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt; run 021's base is the same database. ECO B's worst setup path at slow, into a quarter flag flop, is in runs/021-eco-b-flag-path.txt.
 The worst setup path runs from the engine sequencer's word select in the control bay to the accumulator in the pass bay, 1.4 mm, and the worst hold endpoint is an SRAM data input of u_bank_w2.
 
-Open items:
+Open items (v1.2; the release 2.0 items are under Status):
 - ECO B's repair stage repairs setup to a margin of 0.3 ns over the whole design, not only on the paths that the ECO changed, so in run 021 it also resized four cells and moved two buffers of the base on accumulator paths that had +0.156 ns. Sign-off counts the two moves among the 239 cells.
 - ECO B's mask update path keeps +1.946 ns at slow, below the 2 ns that the base keeps for the ECOs, since each majority output now also drives a compare gate. That reserve exists for the ECOs; no later change is planned on this path.
 - The release runs were made on run 021's databases. The commits after ab2ded1 change documents and run records only, so `make signoff` at the release commit would rerun no layout stage, only the sign-off runs themselves; that was not tried.
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
 - ECO B's first form (one flag flop, run 020) took long router passes ("guides tiles", one of 20 minutes on 4 threads, with a worker of up to 10 GB); the current form routed in 26 minutes. Why those passes were so slow was not examined.
-- The spare gates (about 200 beside the mask register and pass counter) serve neither ECO: ECO A needs only buffers, and ECO B's compare tree did not route on the abutted spare cluster (plan, Layout of the revisions). Nine of the twelve spare flops serve ECO B.
+- In v1.2 the spare gates (about 200 beside the mask register and pass counter) serve neither ECO: ECO A needs only buffers, and ECO B's compare tree did not route on the abutted spare cluster (plan, Layout of the revisions). Nine of the twelve spare flops serve ECO B. The spare groups on main replace them (Status above).
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
   - 93, the loader's pin-register relation bit stuck at 1: a window that the age rule will discard then waits for the engine's last 8 cycles, which moves win_ready by a few cycles but no result, order or count. The specification gives no cycle for the age decision.
   - 98 and 103, the vector line's read-capture enable: the line data is used only in the setup cycle after a block's start, and that capture happens with and without the mutant.
@@ -102,7 +112,7 @@ It runs the model's self-test, `signoff run signoff/bbe.toml --only lock,design,
 `make gds` builds the routed database and GDS in `build/bbe` (70 minutes to the views on 4 and 6 threads in run 021, 36 of them in detailed routing and 20 in the repair on the routed database).
 `make eco-a-layout` and `make eco-b-layout` lay out each ECO revision on the base's final database, in `build/eco_a` and `build/eco_b`, up to its GDS and views (`make eco-a-bench`, `eco-a-function` and the ECO B targets run the patched bench and function checks).
 `make signoff` builds the base, then signs it off while both ECOs are laid out side by side, and signs off each ECO when its layout is done; each sign-off is followed by the project's checks on that revision (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off, SRAM pins). `make signoff-bbe_eco_b` (and so on) does one revision.
-`make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model and SPEF for each corner, the LEF abstract, netlist, GDS and an SDC for each mode), `make image-routed` the routed picture and `make congestion` the global-route congestion map.
+`make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model and SPEF for each corner, the LEF abstract, netlist, GDS and an SDC for each mode), `make image-routed` the routed picture and `make congestion` the global-route congestion map with the spare groups outlined.
 `scripts/sram_pins.py` lists sign-off's worst setup and hold at the SRAM input pins by mode and corner, and `scripts/views_check.tcl` times the views alone.
 Other targets: `make synth`, `make place`, `make report` (placed timing in `build/bbe/reports/`), `make image`.
 `THREADS` sets the thread count (4 by default); the clock tree and routing stages use `ROUTE_THREADS` (6), the ECO routing stages `ECO_THREADS` (4) and each sign-off `SIGNOFF_CORES` (8), and runs repeat exactly only at the same counts.
