@@ -6,7 +6,8 @@ What ran
 
 A clean clone of 9d42522 with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record`` (4 threads, 6 for the clock tree and routing, 4 for each ECO, 8 cores for each sign-off), started at 14:13 UTC.
 The base's stages, synthesis to the views, took 152 minutes: routing 91 minutes (5,439 s) and the repair on the routed database 40 minutes (2,410 s).
-Sign-off of the base then ran while the ECOs were laid out; the run was stopped at hand-in, before any sign-off verdict, so this record holds no sign-off figure and nothing here is signed off.
+Sign-off of the base then ran while the ECOs were laid out; the run was stopped at hand-in, before any sign-off verdict, so nothing here is signed off.
+By then 26 of the base's sign-off checks had finished in its log: 25 passed (lock, design, size, placement, antenna, bench, crossings, grid, equiv, parasitics, slack, corners, coverage, macros, constrained, clocks, exceptions, gatesim, power, sdc, routing, mutants, ir, rtl, lvs) and electrical failed on one pin at slow in both modes: u_bank_w1.u_sram/A_DOUT[46] drives 64.04 fF against 64 fF, with the 1.12 factor that sign-off puts on the kit's nominal extraction. DRC had not finished.
 
 The base's final stage
 ----------------------

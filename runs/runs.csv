@@ -23,4 +23,4 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 021,e04ba4b,"base and ECO A bit for bit run 020; ECO B with quarter flags signed off; all three released (clean clone of b282b59, make signoff at c01ca10 and ab2ded1)",+0.156 (sign-off; ECO B +0.225),0,+0.022 (sign-off),0,0,874078,021-release.rst
 022,e04ba4b,"trial base with spare groups (clean clone of c50de1c), make flow; ECO A metal-only accepted, ECO B metal-only refused at -3.649 (quarters) and estimated -2.004 (columns); build lost with its machine",+0.224 (flow; scaled extraction),0,+0.060,,,,024-spares.rst
 023,e04ba4b,"clean clone of baa4549, make flow reached the views; results lost with its machine before they were read",,,,,,,
-024,e04ba4b,"base with spare groups rebuilt (clean clone of 9d42522), make signoff stopped at hand-in before any verdict; spare congestion rule fails on spare_compare_14",+0.193 (flow; scaled extraction),0,+0.016 (flow),,,891295,024-spares.rst
+024,e04ba4b,"base with spare groups rebuilt (clean clone of 9d42522), make signoff stopped at hand-in before any verdict, sign-off electrical failing on u_bank_w1 A_DOUT[46] 64.04 fF at slow; spare congestion rule fails on spare_compare_14",+0.193 (flow; scaled extraction),0,+0.016 (flow),,,891295,024-spares.rst

@@ -17,6 +17,7 @@ Release 2.0 (spares for metal-only changes) is open and not signed off; the last
 - Run 024, a clean clone of 9d42522 with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record`. The base's stages took 152 minutes, and its final stage gave setup +0.193 ns at slow, hold +0.016 / +0.055 / +0.077 ns at fast / typical / slow, and the mask update path +2.430 ns (the flow's own timing, not sign-off's). The run was stopped at hand-in while the base's sign-off and the ECO layouts were running, so the rebuilt base, ECO A and ECO B have no sign-off verdict, no release run, no record in runs/signoff.csv and no v2.0 tag.
 - ECO A is a metal-only change (its configuration keeps `base_layers`): in run 024 its patch tied 64 pins to 23 spare constant nets and added, moved, resized or removed no cell. On run 022's trial base the same form routed 42 nets in 10 minutes with setup +0.219 ns and the mask update path +2.487 ns (ECO stage's figures).
 - ECO B is not metal-only: its metal-only form missed the flag path's setup at slow by 3.649 ns routed (quarter flags) and by 2.004 ns on the estimate before routing (column flags), on run 022's trial base. What limits it: spares 50 to 300 um from the bits they serve, drive-1 spare gates costing 0.5 to 1.4 ns each on that wire, and the extra far load on each majority output. Only two of the three attempts that the plan asks for were made. ECO B stays an all-layer change with the repair stage (eco/layout.mk: `ECO_METAL=a`, `ECO_REPAIR=b`), its configuration does not keep `base_layers`, and its compare is now split by pixel column (eight flag flops); in run 024 its patch added 177 gates and put its 13 registers on spare flops. `make eco-b-function` on 9d42522 passed (design, bench, coverage, mutants; early exit 117.3 cycles per block).
+- Sign-off of run 024's base had reached 26 of its checks before the stop: 25 passed (among them slack, corners, equiv, rtl, routing, lvs, gatesim, power and ir) and electrical failed: at slow, with sign-off's 1.12 capacitance factor, u_bank_w1.u_sram/A_DOUT[46] drives 64.04 fF against 64 fF in both modes. DRC and the other checks had not finished, and there is no verdict line. The repair on the routed database times the slow corner without that factor, the open item that v1.2 already lists for long crossings.
 - Open checks on run 024: scripts/check_floorplan.py fails its spare congestion rule on the global-route database (spare_compare_14 under a tile of 0.75, the rule's limit; 53 other checks pass), and the base's final stage lists two fanout misses against a limit of 8 (wire7432/X 14 loads, u_engine.u_assign.mask_q[39]/Q 9), which were not examined.
 
 ### Release 1.2 (run 021)
