@@ -95,6 +95,42 @@ foreach violation [violators $reports/postroute_mend.txt] {
     lassign $violation kind pin_name
     dict lappend kinds $pin_name $kind
 }
+# A macro output cannot be resized, and sign-off extracts the layout once more on its own, so its
+# capacitance can land a little above the flow's figure (run 024: u_bank_w1 A_DOUT[46] at 64.04 fF in
+# sign-off against 64 fF). Macro outputs within macro_cap_margin percent of their limit at the worst
+# corner are mended as if over it.
+set macro_cap_margin [setting postroute macro_cap_margin]
+set near_limit 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists $kinds $pin_name]} {
+            continue
+        }
+        # The check is read in fF, since in pF it prints two decimals.
+        set_cmd_units -capacitance fF
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -net [get_nets -of_objects [get_pins $pin_name]]
+        set report [sta::redirect_string_end]
+        set_cmd_units -capacitance pF
+        if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $report -> reported limit capacitance]} {
+            error "postroute: no capacitance check read for $pin_name:\n$report"
+        }
+        if {$capacitance > $limit * (1 - $macro_cap_margin / 100.0)} {
+            puts "postroute: $pin_name at $capacitance fF against $limit fF is mended"
+            dict lappend kinds $pin_name capacitance
+            incr near_limit
+        }
+    }
+}
+puts "postroute: $near_limit macro outputs within $macro_cap_margin % of their capacitance limit"
+
 dict for {pin_name pin_kinds} $kinds {
     set pins [get_pins -quiet $pin_name]
     if {![llength $pins]} {

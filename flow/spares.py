@@ -162,6 +162,13 @@ taken = np.zeros((rows, columns), dtype=bool)
 search = int(spares["search"] * dbu) // tile
 
 
+def footprint(values, candidates):
+    """The largest of values over the tiles that a group centred on each candidate tile covers."""
+    side = -(-(group_width // 2 - tile // 2) // tile)
+    padded = np.pad(values, ((0, 0), (side, side)), mode="edge")
+    return np.max([padded[candidates[:, 0], candidates[:, 1] + side + shift] for shift in range(-side, side + 1)], axis=0)
+
+
 def choose_tile(wanted, allowed, limit, weight):
     """The free tile within reach with the least demand and cell area, each against the bay's median,
     where the full reach counts as distance_weight times the median load."""
@@ -174,9 +181,12 @@ def choose_tile(wanted, allowed, limit, weight):
         fail(f"no free tile within {spares['search']} um of {wanted[0] / dbu:.0f}, {wanted[1] / dbu:.0f} um")
     candidates += [rows_near.start, columns_near.start]
     distance = np.hypot(candidates[:, 0] - row, candidates[:, 1] - column)
-    load = demand[candidates[:, 0], candidates[:, 1]] / limit[0] + cell_area[candidates[:, 0], candidates[:, 1]] / limit[1]
+    # A group reaches half its width from its tile's centre, into the tiles beside it (run 024: the global
+    # route's worst tile under spare_compare_14 lay in the column east of its own), so a place counts the
+    # busiest tile of those that the group covers.
+    load = footprint(demand, candidates) / limit[0] + footprint(cell_area, candidates) / limit[1]
     # tiles in the bay's busiest quarter of demand are taken only where no other is in reach
-    busy = demand[candidates[:, 0], candidates[:, 1]] > limit[2]
+    busy = footprint(demand, candidates) > limit[2]
     pick = candidates[np.argmin(load + weight * distance / search + 100 * busy)]
     return int(pick[0]), int(pick[1])
 
