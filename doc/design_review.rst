@@ -5,6 +5,7 @@ The plan was reviewed before design work, by reading concrete cases through it, 
 A second reading of the plan added cases 13 to 16.
 The ECO plan (Designed in for the ECOs) was then reviewed in the same way, by an independent reading of the statement of work and the plan alone, which added cases 17 to 21 (case 19 does not hold).
 The spare plan for metal-only changes (Designed in for the ECOs, Spares) had the same kind of reading, which added cases 22 to 33 (case 33 does not hold).
+Run 024's floorplan checks added case 34.
 Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``test=workload``); flow checks by their make target.
 
@@ -126,12 +127,12 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
      - The spares that the plan describes stood in no measured layout: both ECOs added cells (66 and 260) and used no spare gate, and the old mask cluster (132 cells abutted beside u_bank_e1) broke the plan's own keep-out and spacing. The spares' area was missing from the size budget.
      - serious
      - The base is rebuilt with the spare plan, and ECO A is taken as a metal-only change on it, with ``base_layers`` in its frozen keep list. ECO B's metal-only form missed the flag path's setup in two attempts (plan, Metal-only form of ECO B), so ECO B stays an all-layer change. Size and outline gives the spares' area.
-     - Open: run 024's sign-off of the rebuilt base and both revisions, whose frozen check compares every cell and its place, fill included, with the base, was stopped before its verdicts. Run 022 laid out ECO A metal-only on a trial base of the same spares, with the ECO stage's own checks only (0 cells added, moved, resized or removed).
+     - Run 025 (runs/025-release.rst): SIGNOFF PASS for the rebuilt base and both revisions; ECO A's frozen check, which compares every cell and its place, fill included, with the base, finds the base layers unchanged (0 cells added, moved, resized or removed by the ECO stage; 25 spare tie cells connected).
    * - 23
      - ECO B's flag path: the plan's 1.3 ns for the compare measured 1.98 to 2.43 ns, and the flag slack follows the base's mask slack less about 2.2 ns. Drive-1 spares with wire between them and no repair stage may miss.
      - serious
      - The ECO stage times the change on placement estimates before it routes (reports/eco_estimate_setup.txt) and refuses a routed miss. The revision's RTL patch now splits the compare by pixel column into eight flag flops, not the base. The case holds: the metal-only form missed by 3.649 ns routed (quarters) and by 2.004 ns on the estimate (columns), and ECO B stays an all-layer change.
-     - ECO B's metal-only routing stage on run 022's trial base (eco_summary.txt, eco_estimate_setup.txt); runs/024-spares.rst.
+     - ECO B's metal-only routing stage on run 022's trial base (eco_summary.txt, eco_estimate_setup.txt); runs/024-spares.rst. The all-layer form of run 025 keeps the flag path at +0.265 ns (runs/025-eco-b-flag-path.txt).
    * - 24
      - The mask update path loses more than "a few tens of ps" to the compare's load: ECO B's placed form took it from +2.399 to +1.946 ns.
      - moderate
@@ -182,3 +183,8 @@ Bench runs are named by their plusargs (``test=workload``); flow checks by their
      - minor
      - Does not hold: the stitch stage builds the chains of each clock apart (eight on clk, one on pclk).
      - scripts/check_floorplan.py (every chain on one clock) and scripts/scan_shift.py on each revision.
+   * - 34
+     - A group is 43.2 um wide and reaches into the tiles each side of the 20 um tile that its place was chosen by, so a busy neighbouring tile goes unseen: on run 024's global route the tile east of spare_compare_14's own reached 0.754 (Metal5 and Metal3 across it), over the 0.75 that the plan allows under a group.
+     - moderate
+     - The spares stage judges a place by the busiest estimate tile under the group's whole width.
+     - scripts/check_floorplan.py (spare congestion) on the global-route database of run 025: 50 of 50 groups at or below 0.72.

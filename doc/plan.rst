@@ -210,7 +210,7 @@ Spares
 
 A metal-only change can use only cells that stand in the base, so the spares are sized and placed for it.
 We size them from ECO B, the larger of the two changes, mapped onto spare kinds, and add a reserve for unknown changes in every bay.
-The figures below are the spares report (reports/spares.txt) and scripts/check_floorplan.py of run 024, a clean clone of 9d42522 (runs/024-spares.rst).
+The figures below are the spares report (reports/spares.txt) and scripts/check_floorplan.py of run 025, a clean clone of e73caf0 (runs/025-release.rst); run 024 (runs/024-spares.rst) had the same kinds and counts in other places.
 
 .. list-table::
    :header-rows: 1
@@ -249,16 +249,16 @@ The figures below are the spares report (reports/spares.txt) and scripts/check_f
 A reserve group holds inv 2, nand2 2, nor2 2, nand3 2, buf_2 2, and one each of and2, or2, xor2, xnor2, a21oi, o21ai, nor3, a22oi and mux2, which together build any small function of a few inputs.
 Every group also holds two antenna diodes, one free tielo and one free tiehi (constants for a change, with no net), and its own tie cells.
 
-- Counts by bay: control 152 gates, 8 clk and 8 pclk flops; even line 76 gates, 4 flops; pass 564 gates (336 in the compare groups), 28 flops; odd line 76 gates, 4 flops; result 114 gates, 6 flops. In all 982 gates, 58 flops, 100 diodes and 100 free tie outputs in 1,606 spare cells, against 35,362 cells in run 024's routed base: the reserve alone (646 gates) is 1.8% of them.
+- Counts by bay: control 152 gates, 8 clk and 8 pclk flops; even line 76 gates, 4 flops; pass 564 gates (336 in the compare groups), 28 flops; odd line 76 gates, 4 flops; result 114 gates, 6 flops. In all 982 gates, 58 flops, 100 diodes and 100 free tie outputs in 1,606 spare cells, against 35,488 cells in run 025's routed base: the reserve alone (646 gates) is 1.8% of them.
 - Size. The metal-only mapping of ECO B with the compare split by pixel column took 240 spare gates and 13 spare flops on run 022's trial base, about 150 gates in the compare; the compare groups hold 336 gates.
 - Flops. The 58 spare flops (50 on clk, 8 on pclk) are scan flops (sdfrbpq_1) with D tied low and RESET_B tied high, on their clock's root net before the tree is built, so the tree builder hangs them on the leaves of their bay's tap, and the scan stitch puts them in the chains of their own clock by location like any other flop. The pclk flops stand in the control bay only, since pclk clocks only the register file and its synchronizers.
-- Groups. A group stands FIRM on legal sites in rows of at most 43.2 um (in run 024 at most 42.7 um wide and 15.1 um tall), with a free site between cells and a fill_1 end cap holding the free site at each end of a row, so legalization and the repairs keep it compact and the router reaches every pin. Each gate input is tied low by the group's own tie cells, at most eight inputs to a tie cell, so no spare input floats (2,618 of 2,618 spare inputs driven), and the two diodes hang on a low tie net, from which a change takes them.
-- Places. The groups of a set are wanted at the centres of a k-means split of the cells that they serve (the mask register and majority cells for the compare set, all of the bay's cells otherwise). Each group then takes the tile of 20 um nearby with the least routing demand (half-perimeter of each net spread over its box, on the global placement) and cell area, each against the bay's median; tiles in the bay's busiest quarter of demand are taken only where no other is in reach. No spare stands within 60 um of a macro's pin edge, where the macro's pins climb through every layer (the hot column along u_bank_e1 on the congestion map), and groups stand at least 5 um apart (nearest 11.3 um in run 024).
-- Congestion under the groups. scripts/check_floorplan.py holds the worst global-route tile under each group to 0.75. On run 024's global route spare_compare_14 reaches that limit (reported as above it) and fails the rule; the other 49 pass. runs/024-congestion.png outlines the groups over the map.
+- Groups. A group stands FIRM on legal sites in rows of at most 43.2 um (in run 025 at most 42.7 um wide and 15.1 um tall), with a free site between cells and a fill_1 end cap holding the free site at each end of a row, so legalization and the repairs keep it compact and the router reaches every pin. Each gate input is tied low by the group's own tie cells, at most eight inputs to a tie cell, so no spare input floats (2,618 of 2,618 spare inputs driven), and the two diodes hang on a low tie net, from which a change takes them.
+- Places. The groups of a set are wanted at the centres of a k-means split of the cells that they serve (the mask register and majority cells for the compare set, all of the bay's cells otherwise). Each group then takes the tile of 20 um nearby with the least routing demand (half-perimeter of each net spread over its box, on the global placement) and cell area, each against the bay's median; tiles in the bay's busiest quarter of demand are taken only where no other is in reach. A group reaches 21.6 um each side of its tile's centre, so a place counts the busiest of the three tiles under the group's width. No spare stands within 60 um of a macro's pin edge, where the macro's pins climb through every layer (the hot column along u_bank_e1 on the congestion map), and groups stand at least 5 um apart (nearest 11.3 um in run 025).
+- Congestion under the groups. scripts/check_floorplan.py holds the worst global-route tile under each group to 0.75. On run 025's global route all 50 groups pass, the worst tile under a group being 0.72 (spare_compare_6). On run 024's, when a place counted its own tile only, spare_compare_14 reached 0.754 in the tile column east of its own (Metal5 and Metal3 across it) and failed the rule (design review, case 34). runs/025-congestion.png outlines the groups over the map.
 - Reach. A change takes the nearest free spare of each kind within 350 um (setting eco.spare_distance).
 
 The compare groups cannot stand by each mask bit, because the mask register lies at u_bank_e1's pin edge: its 64 flops fill the 60 um in front of the macro (x from 2060 to 2121 um) over the whole height of the array.
-They stand west of it, between the majority cells and the keep-out; in run 024 their places lie 10 to 210 um from their wanted centres (reports/spares.txt).
+They stand west of it, between the majority cells and the keep-out; in run 025 their places lie 45 to 249 um from their wanted centres (reports/spares.txt), against 10 to 210 um in run 024, where a place counted its own tile only.
 
 Metal-only form of ECO B
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -430,9 +430,9 @@ The mean latency falls by 33 cycles, but throughput gains only 7 cycles a block,
 Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``; the figures are run 021's, where the base is bit for bit run 019's (runs/021-release.rst).
-The table is release 1.2's, on the base without the spare groups. On the rebuilt base ECO A is a metal-only change and ECO B an all-layer change with the column-split compare; run 024's sign-off of them was stopped before its verdicts, so neither has figures from a signed-off run yet.
-ECO A's metal-only form on run 022's trial base (spares as in run 024) tied 64 pins to 27 spare tie cells (17 tielo, 10 tiehi), added, moved, resized and removed no cell, rerouted 42 nets in 10 minutes, and kept setup +0.219 ns, hold +0.060 ns and the mask update path +2.487 ns (ECO stage's figures, not sign-off's).
+Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``.
+The figures are release 2.0's, from run 025, a clean clone of e73caf0 with an empty build folder, in which one ``make signoff`` built the base with its spare groups and both revisions (runs/025-release.rst).
+ECO A is a metal-only change on the spares; ECO B is an all-layer change with the column-split compare, since its metal-only form missed (Metal-only form of ECO B).
 
 .. list-table::
    :header-rows: 1
@@ -440,33 +440,42 @@ ECO A's metal-only form on run 022's trial base (spares as in run 024) tied 64 p
    * - figure
      - ECO A
      - ECO B
+   * - form
+     - metal-only: the configuration keeps ``base_layers``
+     - all-layer, with the repair stage available (not needed in run 025)
    * - changed points
      - 64 (the data of the mask register)
-     - 30 points: clock, data and reset pin of the nine new registers, and the data of u_engine.next_pass_q, the sequencer's result_valid and bit 2 of the APB read data
-   * - cells added / resized / removed (ECO stages)
-     - 66 / 0 / 257 (64 buffers and 2 antenna diodes; the old tie logic of the 64 pixels is removed)
-     - routing stage 237 / 1 / 10 (214 before routing, 23 antenna diodes); repair stage 23 / 4 / 0
-   * - sign-off's eco_cells (added plus moved, at most 400)
-     - 64
-     - 239 (237 added, 2 moved)
+     - 42: clock, data and reset pin of the 13 new registers, and the points of the next-pass, finish and APB read logic that they feed
+   * - ECO stages: cells added / resized / moved / removed
+     - 0 / 0 / 0 / 0; 64 pins tied to 25 spare tie outputs (16 tielo, 9 tiehi), 138 cells rewired
+     - 202 / 2 / 0 / 18 (177 gates of the patch, 6 antenna diodes of the routing stage and buffers of its repair of the new nets; resized: u_engine.u_assign.g_361 and the spare flop of ``early_exit_copy``; removed: 10 spare tie cells whose flops' resets now come from the design, and 8 base cells)
    * - spare cells used
-     - none
-     - nine spare flops (two pclk by the register file, seven clk in the pass bay); no spare gate
-   * - nets routed again
-     - 548 (467 on the base's guides with branches), 23 minutes
-     - 402 (178 on the base's guides with branches), 26 minutes; then 58 in the repair stage
+     - 25 tie outputs
+     - 13 spare flops: ``column_unchanged[0..7]`` on compare groups 1, 4, 0, 6, 13, 2, 15 and 14, ``exit_check`` on pass_10, ``early_exit_copy`` on control_5, ``early_exit_q`` on result_2 (clk), ``early_exit`` and ``early_exit_hold`` on control_1 and control_5 (pclk); no spare gate
+   * - nets routed again (ECO stage)
+     - 40, 19 minutes
+     - 401 (191 on the base's guides with branches), 51 minutes
    * - mask update path at slow (final stage, corner-scaled extraction)
-     - +2.361 ns
-     - +1.946 ns (the base: +2.399 ns)
+     - +2.373 ns (the base: +2.368 ns)
+     - +2.031 ns
+   * - flag path at slow (new registers, routing stage)
+     -
+     - +0.265 ns
    * - worst setup at slow / hold at fast (sign-off)
-     - +0.149 / +0.022 ns
-     - +0.225 / +0.022 ns; the worst setup path is a flag flop's
+     - +0.141 / +0.080 ns
+     - +0.131 / +0.080 ns; the worst setup path is the base's (accumulator)
+   * - sign-off's eco_cells (at most 400)
+     - 25 (the spare tie cells that it connects)
+     - 196 (196 added, 0 moved)
    * - sign-off
      - SIGNOFF PASS bbe_eco_a: 30 passed
-     - SIGNOFF PASS bbe_eco_b: 30 passed
+     - SIGNOFF PASS bbe_eco_b: 31 passed
 
-ECO A takes no spare: the patched netlist's new vote of each pixel, ``pixel_less``, already exists in the base as the comparator's output, so the patch re-drives each of the 64 ``pixel_foreground`` nets from it through a buffer, and the base's OR gates and the equality logic behind them lose their loads and are removed.
-The spares hold no buffer.
+Release 1.2 (run 021, runs/021-release.rst) laid both out as all-layer changes on the base without spare groups: ECO A added 64 buffers and removed 257 cells (eco_cells 64), and ECO B with quarter flags counted 239 eco_cells, kept setup +0.225 ns and the mask update path +1.946 ns.
+The paragraphs below give how those layouts came about.
+
+In release 1.2 ECO A took no spare: the patched netlist's new vote of each pixel, ``pixel_less``, already exists in the base as the comparator's output, so the patch re-drives each of the 64 ``pixel_foreground`` nets from it through a buffer, and the base's OR gates and the equality logic behind them lose their loads and are removed.
+The spares of release 1.2 held no buffer.
 
 ECO B's compare and reduction tree is new logic.
 A first layout on spare gates (59 from the mask cluster) did not route: the cluster's 132 spare cells stand abutted in 67 by 129 um beside u_bank_e1, where the mask bits climb to Metal5, and the new wiring among their pins left most of the router's violations there (82 of 135 after the fourth pass), with one pass that ran over 28 minutes.

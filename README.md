@@ -4,78 +4,87 @@ Feale-BBE is the boundary-block estimator of a 1080p120 frame-rate converter.
 For each 8x8 block that the motion estimator flags as straddling a motion edge, it returns a foreground vector, a background vector and a 64-bit pixel mask for the occlusion interpolator.
 It is one flat block, bbe (top module `bbe_top`), in IHP SG13G2 with eight single-port SRAMs, clocked at 135 MHz, with an APB register file on an asynchronous 50 MHz clock.
 
-![Routed layout with its clock wiring, run 019](runs/019-routed.png)
+![Routed layout with its clock wiring, run 025](runs/025-routed.png)
 
-The picture shows the routed design of run 019 with its clock wiring: the standing SRAMs in facing pairs around the control, even-line, pass, odd-line and result bays, from west to east, and the clock trunk at mid-height, which runs from the west pin to the pass bay and back out to every bay over the macros on Metal5.
-Signal wires and the supply grid are left out; the global-route congestion map is runs/019-congestion.png.
+The picture shows the routed base of run 025 with its clock wiring: the standing SRAMs in facing pairs around the control, even-line, pass, odd-line and result bays, from west to east, and the clock trunk at mid-height, which runs from the west pin to the pass bay and back out to every bay over the macros on Metal5.
+Signal wires and the supply grid are left out; the global-route congestion map with the spare groups in magenta is runs/025-congestion.png.
 
 ## Status
 
-Release 2.0 (spares for metal-only changes) is open and not signed off; the last signed-off release is v1.2, whose figures follow below.
-
-- The base now holds 50 spare groups for metal-only changes: 982 gates, 58 scan flops (50 clk, 8 pclk), 100 antenna diodes and 100 free tie outputs, 1,606 cells (plan, Spares; runs/024-spares.rst). ![Congestion map of run 024 with the spare groups in magenta](runs/024-congestion.png)
-- Run 024, a clean clone of 9d42522 with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--record`. The base's stages took 152 minutes, and its final stage gave setup +0.193 ns at slow, hold +0.016 / +0.055 / +0.077 ns at fast / typical / slow, and the mask update path +2.430 ns (the flow's own timing, not sign-off's). The run was stopped at hand-in while the base's sign-off and the ECO layouts were running, so the rebuilt base, ECO A and ECO B have no sign-off verdict, no release run, no record in runs/signoff.csv and no v2.0 tag.
-- ECO A is a metal-only change (its configuration keeps `base_layers`): in run 024 its patch tied 64 pins to 23 spare constant nets and added, moved, resized or removed no cell. On run 022's trial base the same form routed 42 nets in 10 minutes with setup +0.219 ns and the mask update path +2.487 ns (ECO stage's figures).
-- ECO B is not metal-only: its metal-only form missed the flag path's setup at slow by 3.649 ns routed (quarter flags) and by 2.004 ns on the estimate before routing (column flags), on run 022's trial base. What limits it: spares 50 to 300 um from the bits they serve, drive-1 spare gates costing 0.5 to 1.4 ns each on that wire, and the extra far load on each majority output. Only two of the three attempts that the plan asks for were made. ECO B stays an all-layer change with the repair stage (eco/layout.mk: `ECO_METAL=a`, `ECO_REPAIR=b`), its configuration does not keep `base_layers`, and its compare is now split by pixel column (eight flag flops); in run 024 its patch added 177 gates and put its 13 registers on spare flops. `make eco-b-function` on 9d42522 passed (design, bench, coverage, mutants; early exit 117.3 cycles per block).
-- Sign-off of run 024's base had reached 26 of its checks before the stop: 25 passed (among them slack, corners, equiv, rtl, routing, lvs, gatesim, power and ir) and electrical failed: at slow, with sign-off's 1.12 capacitance factor, u_bank_w1.u_sram/A_DOUT[46] drives 64.04 fF against 64 fF in both modes. DRC and the other checks had not finished, and there is no verdict line. The repair on the routed database times the slow corner without that factor, the open item that v1.2 already lists for long crossings.
-- Open checks on run 024: scripts/check_floorplan.py fails its spare congestion rule on the global-route database (spare_compare_14 under a tile of 0.75, the rule's limit; 53 other checks pass), and the base's final stage lists two fanout misses against a limit of 8 (wire7432/X 14 loads, u_engine.u_assign.mask_q[39]/Q 9), which were not examined.
-
-### Release 1.2 (run 021)
-
-The RTL and the outline are frozen at e04ba4b (plan, RTL freeze).
-Run 021 built the base and both ECO revisions from a clean clone with an empty build folder: `make flow` at b282b59, then `make signoff SIGNOFF_FLAGS=--record` at c01ca10, which found every base stage up to date, since c01ca10 changes no file that a base stage reads; ab2ded1 (signoff/pending emptied) was pulled in before ECO B's sign-off (runs/021-release.rst).
-The base's databases are bit for bit run 019's (runs/019-signoff.rst), and ECO A's final database is bit for bit run 020's.
-Sign-off verdicts of run 021; on each revision the project's checks (scan shift, four-state reset, floorplan and scan, port-register skew, correlation, SRAM pins) pass too:
+Release 2.0 comes from run 025, a clean clone of e73caf0 with an empty build folder, where one `make signoff SIGNOFF_FLAGS=--record` built the base with its spare groups and both ECO revisions and signed off each (runs/025-release.rst).
+Sign-off verdicts of run 025:
 
     SIGNOFF PASS bbe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS bbe_eco_a: 30 passed; not applicable: rebuilt, levels, faults, record
-    SIGNOFF PASS bbe_eco_b: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS bbe_eco_b: 31 passed; not applicable: rebuilt, levels, record
 
-Release runs (`signoff run signoff/NAME.toml --release`) on the same databases:
+Release runs (`signoff run signoff/NAME.toml --release --out build/signoff/NAME-release`) on the same databases:
 
     SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF PASS bbe_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+    bbe_eco_b: running when this was written
 
-All three revisions of v1.2 are signed off and released, and signoff/pending is empty.
-A second `make eco-a-layout eco-b-layout` in the clone found every stage up to date.
-ECO B's compare registers each quarter of the mask in a spare flop of its own and takes the mask that a pass loads, where the plan's first form had one flag flop on ``mask_d == mask_q``, which missed setup by 0.161 ns in run 020 (plan, ECO B and Layout of the revisions).
-The release is tagged v1.2 on the commit that records run 021. v1.1 (b282b59) held the base and ECO A with ECO B open, and v1.0 (e814c15) the same base and an earlier ECO A.
+Release 2.0 is not tagged yet: ECO B's release run has not finished. The last tagged release is v1.2 (below).
+
+- Spares for metal-only changes: 50 groups of 982 gates, 58 scan flops (50 clk, 8 pclk), 100 antenna diodes and 100 free tie outputs, 1,606 cells, in every bay (plan, Spares; runs/025-spares.txt). Each group's place is judged by the busiest tile under its whole width, and the worst global-route tile under a group is 0.72 (runs/025-check-floorplan.txt).
+- ECO A is a metal-only change: its configuration keeps `base_layers`, and it ties 64 pins to 25 spare tie outputs (16 tielo, 9 tiehi) with no cell added, moved, resized or removed; 40 nets rerouted in 19 minutes.
+- ECO B is an all-layer change: its metal-only form missed the flag path's setup at slow in both attempts that were made (run 022: -3.649 ns routed with quarter flags, -2.004 ns estimated before routing with column flags), limited by spares 50 to 300 um from the bits they serve, drive-1 spare gates on those wires and the far load on each majority output (plan, Metal-only form of ECO B). The plan asked for three attempts before this fallback; the third was not made. Its configuration does not keep `base_layers`. It puts its 13 registers on spare flops, adds 202 cells (177 gates of its patch, the rest antenna diodes and buffers of the routing stage), resizes 2 and removes 18; 401 nets rerouted in 51 minutes, and the repair stage had nothing to do.
+- Flag path (ECO B's worst setup into its new registers) +0.265 ns at slow; mask update path +2.368 ns (base), +2.373 ns (ECO A), +2.031 ns (ECO B), each at slow in its final stage.
+- `make signoff` took 291 minutes from the empty folder to the end of ECO B's sign-off and project checks (runs/025-release.rst); the base alone 173 minutes to its views, 117 of them in detailed routing. It exits with an error, since the project's floorplan check fails on each revision (below); the three sign-offs pass.
+
+Open in release 2.0:
+- The project's floorplan check (scripts/check_floorplan.py) fails on every revision's final database, so `make signoff` exits with an error although all three sign-offs pass; the other project checks (scan shift, four-state reset, port-register skew, correlation, SRAM pins) print no failure in the run, and each exits 0 on all three when run again on the same databases. Its spare congestion rule fails on all three: the worst tile under spare_compare_6 reads 0.79 and under spare_compare_12 0.76, over 0.75. The same rule reads 0.72 on the global-route database and 0.69 after detailed routing; the rise comes from the repair on the routes, which added 1,063 cells and gave its 2,125 rerouted nets guides three gcells wide on every layer, from which the rule reads demand. Whether the routed wires themselves leave room under those groups was not measured.
+- On ECO B the same check also fails its spare counts: the ECO removed the tie cell that held each used spare flop's reset (10 tiehi in the pass and result bays) and upsized the spare flop of early_exit_copy to sdfrbpq_2. The counts rule compares every revision with the base's spare plan and does not know which spares a revision has used.
+- ECO B's metal-only form: two of the three planned attempts made, both missing (above).
+- Five hold buffers of the repair on the routes stand against spare cells (spare_compare_15, 14 and 12 among them), which the padding rule notes but does not judge after the clock tree.
+- The base's final electrical report lists two fanouts over 8 that count antenna diodes (wire6619/X: 13 loads, 10 of them diodes; fanout6597/X: 10, 5 diodes); sign-off's electrical check passes.
+- ECO B's routing stage repairs setup on the paths through the change only, and in run 025 it resized one base cell on the mask compare (u_engine.u_assign.g_361, a21o_1 to a21o_2) and the spare flop of early_exit_copy (sdfrbpq_1 to sdfrbpq_2); a metal-only form could do neither.
+- Items of v1.2 that still hold are listed under Open items below.
 
 | target | specification | base | ECO A | ECO B | commit, run |
 |---|---|---|---|---|---|
 | cycles per block, sustained | at most 160 | 124 | 124 | 124 (bit 2 clear), 117.3 (set) | e04ba4b and eco/, bench `test=workload`, `test=exit` |
 | latency, last window beat to result | at most 170 cycles | 131 | 131 | 131 (clear), 137 worst and 98.0 mean (set) | same |
-| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.156 ns | +0.149 ns | +0.225 ns (a flag flop) | run 021, sign-off of each revision |
-| hold at fast / typical / slow, routed | slack at least 0 | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | +0.022 / +0.042 / +0.082 ns | run 021, sign-off (fast) and the final stage |
-| mask update path setup at slow | at least 2 ns in the base, kept for the ECOs | +2.399 ns | +2.361 ns | +1.946 ns | run 021, final stage on sign-off's corner parasitics |
-| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.022 ns (u_bank_w2 A_DIN[59]) at fast, addresses +0.164, enables +0.445 | the same | the same | run 021, `scripts/sram_pins.py` on sign-off's tables |
-| port registers from the mean clock arrival | within 500 ps | -0.142 ns slow, +0.074 ns fast (clk); +0.029, +0.018 ns (pclk) | clock tree untouched (sign-off's frozen check) | clock tree untouched | `scripts/clock_skew.py` |
-| clock slew | at most 150 ps at typical | met | met | met (sign-off) | sign-off |
-| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | no miss; every port reaches logic through its buffer | sign-off |
-| DRC, LVS, antenna, router markers | none | none | none | none (sign-off) | sign-off |
-| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | pass, against the patched RTL (sign-off) | sign-off |
-| power, static IR drop | IR drop at most 3% | 68.1 mW; 0.09% on VDD, 0.04% on VSS | 68.1 mW | 68.1 mW; 0.09% on VDD, 0.04% on VSS | sign-off |
-| cells added or moved by the ECO | at most 400 | | 64 added, 0 moved (257 cells of the old tie logic removed) | 239 (sign-off's eco_cells: 237 added, 2 moved; 4 resized, 10 removed; its stages count 260 added with 23 antenna diodes) | run 021, sign-off goal eco_cells |
-| outline, pins, pin order, clock tree | kept by the ECOs | die 3,361.68 x 840.42 um; 874,078 um2 of cells routed | kept | kept (sign-off's frozen check) | sign-off's frozen check |
-| cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 33,867 routed | | | run 019 |
-| scan | 8 chains on clk, 1 on pclk | 8 x 826 (one 827) and 1 x 323 flops; every chain shifts its length through the final netlist | the base's chains shift | the base's chains shift | `scripts/scan_shift.py` |
-| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | none unknown | none unknown | `scripts/four_state.py` |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | 100% and 80% on the patched RTL (sign-off) | 100% and 80% on the patched RTL (sign-off) | e04ba4b, `signoff --only mutants` |
-| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | lines 99.7%, branches 99.4% (sign-off) | lines 99.7%, branches 99.4% (sign-off) | e04ba4b, `signoff --only coverage` |
+| clk setup at slow, func and shift modes, OCV, routed | slack at least 0 | +0.141 ns | +0.141 ns | +0.131 ns | run 025, sign-off of each revision |
+| hold at fast / typical / slow, routed | slack at least 0 | +0.080 / +0.118 / +0.152 ns | +0.080 / +0.118 / +0.152 ns | +0.080 / +0.118 / +0.151 ns | run 025, sign-off |
+| mask update path setup at slow | at least 2 ns in the base, kept for the ECOs | +2.368 ns | +2.373 ns | +2.031 ns | run 025, final stage on sign-off's corner parasitics |
+| ECO B flag path (new registers) at slow | slack at least 0 | | | +0.265 ns | run 025, ECO B's routing stage |
+| SRAM input pins, hold at fast and typical, both modes | slack at least 0 | +0.080 ns (u_bank_w0 A_DIN[57]) at fast, addresses +0.134, enables +0.403 | the same as the base | the same as the base (A_REN and A_WEN within 1 ps) | run 025, `scripts/sram_pins.py` on sign-off's tables |
+| port registers from the mean clock arrival | within 500 ps | +0.175 ns slow, +0.073 ns fast (clk); +0.017, +0.013 ns (pclk) | clock tree untouched (sign-off's frozen check) | clock tree untouched | run 025, `scripts/clock_skew.py` |
+| clock slew | at most 150 ps at typical | met | met | met | run 025, sign-off |
+| slew, capacitance, fanout | Liberty limits | no miss at any corner | no miss | no miss | run 025, sign-off |
+| DRC, LVS, antenna, router markers | none | none | none | none | run 025, sign-off |
+| equivalence with the netlist and the RTL, gate-level simulation, crossings, structure | pass | pass | pass, against the patched RTL | pass, against the patched RTL | run 025, sign-off |
+| power, static IR drop | IR drop at most 3% | 69.4 mW; 0.09% | 69.4 mW; 0.09% | 69.4 mW; 0.09% | run 025, sign-off |
+| cells added or moved by the ECO | at most 400 | | 25 (sign-off's eco_cells: the 25 spare tie cells that it connects); 0 cells added, moved, resized or removed by the ECO stage | 196 (sign-off's eco_cells: 196 added, 0 moved; 2 resized and 18 removed) | run 025, sign-off goal eco_cells |
+| base layers | kept by a metal-only ECO | | kept (sign-off's frozen check) | not kept: all-layer change | run 025, sign-off's frozen check |
+| outline, pins, pin order, clock tree | kept by the ECOs | die 3,361.68 x 840.42 um; 893,550 um2 of cells routed | kept | kept | run 025, sign-off's frozen check |
+| cells | at most 62,000 (specification's size ceiling) | 22,505 at synthesis, 35,488 routed (1,606 spares) | | | run 025 |
+| scan | 8 chains on clk, 1 on pclk | 8 x 831 or 832 and 1 x 327 flops, spare flops included; every chain shifts its length through the final netlist | the base's chains shift | the base's chains shift, with ECO B's registers on spare flops in them | run 025, `scripts/scan_shift.py` |
+| control outputs after reset | never unknown | none unknown over 3 us of the final netlist in Icarus | none unknown | none unknown | run 025, `scripts/four_state.py` |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 16 of 20, survivors listed below | 100% and 80% on the patched RTL | 100% and 80% on the patched RTL | run 025, sign-off |
+| coverage | 90% of lines and branches | lines 99.7%, branches 99.4% | lines 99.7%, branches 99.4% | lines 99.7%, branches 99.4% | run 025, sign-off |
 
 The size check passes: the specification's 31,000 cells was a first estimate, which the plan corrects to about 23,000 (plan, Size and outline).
 
-Worst paths of run 019 (sign-off's setup at slow and hold at fast, and the final stage's mask update path) are in runs/019-paths.txt; run 021's base is the same database. ECO B's worst setup path at slow, into a quarter flag flop, is in runs/021-eco-b-flag-path.txt.
-The worst setup path runs from the engine sequencer's word select in the control bay to the accumulator in the pass bay, 1.4 mm, and the worst hold endpoint is an SRAM data input of u_bank_w2.
+The worst setup path of the base at slow runs into the accumulator (inside_pair_q[0][7], +0.141 ns, equal in the flow and in sign-off), and the worst hold endpoint is an SRAM data input (u_bank_w0 A_DIN[57], +0.080 ns at fast).
+The mask update path runs from background_error_q[511] to mask_q[54].
 
-Open items (v1.2; the release 2.0 items are under Status):
-- ECO B's repair stage repairs setup to a margin of 0.3 ns over the whole design, not only on the paths that the ECO changed, so in run 021 it also resized four cells and moved two buffers of the base on accumulator paths that had +0.156 ns. Sign-off counts the two moves among the 239 cells.
-- ECO B's mask update path keeps +1.946 ns at slow, below the 2 ns that the base keeps for the ECOs, since each majority output now also drives a compare gate. That reserve exists for the ECOs; no later change is planned on this path.
-- The release runs were made on run 021's databases. The commits after ab2ded1 change documents and run records only, so `make signoff` at the release commit would rerun no layout stage, only the sign-off runs themselves; that was not tried.
+### Release 1.2 (run 021)
+
+v1.2 signed off the base without spare groups and both ECOs as all-layer changes; it stays buildable at its tag.
+The RTL and the outline are frozen at e04ba4b (plan, RTL freeze), and release 2.0 keeps them.
+
+    SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bbe_eco_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Those are its release runs (runs/021-release.rst): setup +0.156 ns at slow (ECO B +0.225), hold +0.022 ns at fast, mask update path +2.399 ns (ECO B +1.946), 874,078 um2 of cells; ECO A added 64 buffers and removed 257 cells, ECO B counted 239 eco_cells.
+v1.1 (b282b59) held the base and ECO A with ECO B open, and v1.0 (e814c15) the same base and an earlier ECO A.
+
+Open items (from v1.2, still holding):
 - About 260 nets cross every macro on Metal5 (the default mask round trip, the descriptor head and the candidate vectors), which fills the tracks over the macros; any global-route adjustment above Metal3 detours them (runs 015 and 016).
-- ECO B's first form (one flag flop, run 020) took long router passes ("guides tiles", one of 20 minutes on 4 threads, with a worker of up to 10 GB); the current form routed in 26 minutes. Why those passes were so slow was not examined.
-- In v1.2 the spare gates (about 200 beside the mask register and pass counter) serve neither ECO: ECO A needs only buffers, and ECO B's compare tree did not route on the abutted spare cluster (plan, Layout of the revisions). Nine of the twelve spare flops serve ECO B. The spare groups on main replace them (Status above).
+- ECO B's all-layer routing took 51 minutes in run 025 (26 in run 021, with a pass of 20 minutes in run 020); why some router passes are so slow was not examined.
 - Mutant survivors of the default draw (e04ba4b), none of which any port can show, so no test can catch them:
   - 93, the loader's pin-register relation bit stuck at 1: a window that the age rule will discard then waits for the engine's last 8 cycles, which moves win_ready by a few cycles but no result, order or count. The specification gives no cycle for the age decision.
   - 98 and 103, the vector line's read-capture enable: the line data is used only in the setup cycle after a block's start, and that capture happens with and without the mutant.
