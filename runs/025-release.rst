@@ -115,11 +115,12 @@ make's log does not show each script's exit status, so scan shift, four-state, c
 Release runs
 ------------
 
-Each release run had its own output folder and started when its revision's sign-off had finished: bbe at 22:09 (1,684 s), bbe_eco_a at 22:30 (1,786 s) and bbe_eco_b at 23:01.
+Each release run had its own output folder and started when its revision's sign-off had finished: bbe at 22:09 (1,684 s), bbe_eco_a at 22:30 (1,786 s) and bbe_eco_b at 23:01 (1,559 s).
 
 ::
 
     SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS bbe_eco_b: 32 passed; not applicable: rebuilt, levels
 
-ECO B's release run had not finished when this record was written.
+The record check of each release run passed against runs/signoff.csv as --record wrote it in this run (17, 18 and 22 items), and that file is committed with this record.

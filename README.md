@@ -22,9 +22,9 @@ Release runs (`signoff run signoff/NAME.toml --release --out build/signoff/NAME-
 
     SIGNOFF PASS bbe: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS bbe_eco_a: 31 passed; not applicable: rebuilt, levels, faults
-    bbe_eco_b: running when this was written
+    SIGNOFF PASS bbe_eco_b: 32 passed; not applicable: rebuilt, levels
 
-Release 2.0 is not tagged yet: ECO B's release run has not finished. The last tagged release is v1.2 (below).
+All three revisions of release 2.0 are signed off and released, and signoff/pending is empty; the release is tagged v2.0 on the commit that records run 025. The project's floorplan check fails on the final databases (Open in release 2.0, below), and that is not a sign-off check.
 
 - Spares for metal-only changes: 50 groups of 982 gates, 58 scan flops (50 clk, 8 pclk), 100 antenna diodes and 100 free tie outputs, 1,606 cells, in every bay (plan, Spares; runs/025-spares.txt). Each group's place is judged by the busiest tile under its whole width, and the worst global-route tile under a group is 0.72 (runs/025-check-floorplan.txt).
 - ECO A is a metal-only change: its configuration keeps `base_layers`, and it ties 64 pins to 25 spare tie outputs (16 tielo, 9 tiehi) with no cell added, moved, resized or removed; 40 nets rerouted in 19 minutes.
