@@ -241,7 +241,7 @@ The loader frames windows as follows.
 - A beat whose win_tag differs from the tag of the window in progress starts a new window, and the window in progress is discarded.
 - The first beat after rst_n starts a new window.
 - A window is good only if it has exactly 76 beats, all with one tag, and win_last on the last.
-  Every other window is discarded when it ends, and counts in WIN_DROPS.
+  Every other window is discarded when it ends, and counts in WIN_DROPS within 50 cycles of the transfer that ends it.
   A window that passes 76 beats without win_last is written no further and is discarded at its win_last or at a tag change.
 
 A good window is paired with the descriptor at the head of the queue.
@@ -259,19 +259,20 @@ Tags are compared as follows, with frame counts compared modulo 256.
    * - same frame, descriptor's (row, column) lower
      - the descriptor is older and is dropped (DESC_DROPS); the window is compared with the next descriptor
    * - window frame = descriptor frame + 1
-     - the descriptor is dropped
+     - the descriptor is dropped; the window is compared with the next descriptor
    * - descriptor frame = window frame + 1
      - the window is discarded
    * - frames differ by more than one
      - both are dropped, and each counts
 
-The last beat of a good window is held (win_ready low) until the descriptor at the queue head has an equal tag and the engine is idle or has at most 8 cycles of its current block left.
+The last beat of a good window is held (win_ready low) until the descriptor at the queue head has an equal tag and the engine is idle or has at most 8 cycles of its current block left (an engine whose result waits for the output buffer has none left).
 A window that is discarded by the age rule has its last beat accepted at the decision.
+Windows are decided in order, so a window behind a paired window is decided once that block starts.
 A window waits for its descriptor as long as the queue is empty.
 Descriptors wait in the queue, which holds at least two entries.
 
-Latency is counted from the cycle of the last window beat's transfer to the first cycle in which out_valid is high with that block's result.
-It is at most 170 cycles with three passes, the output stream always ready and the descriptor already queued.
+Latency is counted in clk edges, from the edge that transfers the last window beat to the edge after which out_valid is high with that block's result.
+It is at most 170 cycles with three passes, the output stream ready from that transfer to the result and the descriptor already queued.
 With both input streams always valid and out_ready always high the block sustains one block per 160 cycles or fewer.
 
 Registers
@@ -363,11 +364,11 @@ APB access
 - Transfers follow APB with a setup phase (apb_sel high, apb_enable low) and an access phase (apb_enable high).
   apb_ready, apb_rdata and apb_slverr are driven from flip-flops, so the slave decodes in the setup phase and has no wait state.
 - While presetn is asserted and for its synchronizer's two pclk cycles after, apb_ready is low and no transfer completes.
-  A transfer that starts then waits.
+  A transfer that starts then waits, and completes by the fifth pclk edge after the release.
 - apb_rdata and apb_slverr are zero except in the cycle in which apb_ready is high, and apb_rdata is zero in that cycle for a write.
 - An access to an unmapped address completes with apb_slverr high; a read returns 0 and a write changes nothing.
 - A write to BLOCKS, WIN_DROPS or DESC_DROPS is ignored without error.
-- A write to DEFMASK_LO goes to a staging register. A write to DEFMASK_HI commits the staged low half and the written high half together.
+- A write to DEFMASK_LO goes to a staging register, which presetn sets to 0x0F0F0F0F. A write to DEFMASK_HI commits the staged low half and the written high half together.
   Reads of DEFMASK_LO and DEFMASK_HI return the committed mask.
   A write to DEFMASK_LO alone changes nothing that the engine uses.
 - If the committed default mask is all ones or all zeros, the engine uses the reset value 0x0F0F0F0F0F0F0F0F in its place (the effective default mask). Reads still return what was written.
@@ -379,9 +380,10 @@ PASSES, CLIP, the committed default mask and the clear request reach the clk dom
 Each round copies a pclk holding register, loaded at the start of the round and not reset by presetn, into the clk domain.
 The engine takes the most recent complete copy when a block starts and keeps it for the whole block.
 A register write therefore reaches blocks that start about two rounds later (under 1 us), and never a block in progress.
+Either clock may stop, pclk between APB transfers. The other domain goes on with its last copy until rounds resume.
 
 The counters count in the clk domain.
-Each round returns a copy of them, and reads return the most recent copy.
+Each round returns a copy of them, and reads return the most recent copy, taken less than 0.5 us earlier while both clocks run.
 A clear request clears the counters when its round arrives in the clk domain; an event in the same clk cycle counts after the clear, so the counter reads 1.
 Counters wrap at 2^32.
 

@@ -22,6 +22,7 @@ The window then always contains the displaced block.
 
 The entry above is valid when the column's valid flag is set and the entry's row tag equals the block's row minus one (modulo 256).
 The 240 column-valid flags are cleared by rst_n, and cleared when a block starts whose frame count differs from that of the previous block started since reset.
+Frame counts are compared as 8 bits, so a block that starts a multiple of 256 frames after the previous block, with none between, is taken as the same frame.
 A block's write-back sets the flag of its column (columns 240 to 255 have none).
 
 Errors
@@ -318,11 +319,12 @@ A pass that leaves the mask unchanged is a fixed point, because the next pass wo
 The pass counter decides the next pass when the last sums reach the selector, two cycles before the mask loads, and the sequencer issues the next pass's first read a cycle later.
 The flag is known only in the cycle after the load, when that read is already on its way, so with the bit set the pass counter holds the decision instead.
 
-As in the base, the mask register loads the block's first mask at setup, in the preamble, after the one-sided check of the line mask, and the accumulator reads the mask of every pass from it.
-When pass 1's new mask loads, the register therefore holds the block's own first mask, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
-Four flag flops compare the mask that a pass loads (the smoothed votes ORed with ``same_candidate``, ``pass_mask``) with ``mask_q`` in every cycle, a quarter of the bits each, and their AND is the mask-unchanged flag (``mask_unchanged``).
+The mask register loads the block's first mask at setup, in the preamble, as held: the line mask as read when the entry above is valid, one-sided or not, and the effective default mask otherwise.
+The accumulator replaces a one-sided mask at every pass, pass 1 included, so the sums and the result are those of the base, and the revision's model takes the first mask the same way.
+When pass 1's new mask loads, the register therefore holds the block's own first mask as held, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
+Eight flag flops compare the mask that a pass loads (the smoothed votes ORed with ``same_candidate``, ``pass_mask``) with ``mask_q`` in every cycle, one pixel column each, and their AND is the mask-unchanged flag (``mask_unchanged``).
 Only the load at the end of a pass (``assign_enable``) sets ``exit_check``, and only when that pass is not the last by the base's own term (``final_pass``, with PASSES 0 counted as 1).
-In the cycle of such a load ``setup_valid`` is low, so ``pass_mask`` is what the register loads: a setup in that cycle would replace the pass's new mask in the base too. This rests on the base's sequencing and the benches that pass on it; no assertion in the testbench checks it.
+In the cycle of such a load ``setup_valid`` is low, so ``pass_mask`` is what the register loads: a setup in that cycle would replace the pass's new mask in the base too. An assertion bound into the revision's bench checks it.
 The load at setup never sets it, so nothing is decided before matching.
 In the cycle after such a load ``exit_check`` raises ``finish`` when the flag is set or ``next_pass`` when it is clear.
 Each later pass therefore starts three cycles later with the bit set, and a block that stops ends a cycle after its last mask load.

@@ -201,23 +201,31 @@ module bbe_window_loader (
 
   // LAST BEAT HOLD
   // Beats are counted per window as they land in the port register. When the
-  // next beat to cross the pins would be the 76th, win_ready stays low until
-  // the queue head has the window's tag and the engine is nearly done, or the
-  // age rule will discard one of them. A last beat that is let in is then
-  // paired or dropped by the framing logic below.
+  // next beat to cross the pins would be the 76th, win_ready goes low and the
+  // beat presented there is examined. A beat that would not end a good window
+  // is let in. The last beat of a good window waits until the queue head has
+  // the window's tag and the engine is nearly done, or until the age rule
+  // discards the window; a head older than the window is dropped meanwhile.
+  // A last beat that is let in is then paired or dropped by the framing logic.
   logic         arrived_q;
   logic         pin_window_q;
   logic [23:0]  pin_tag_q;
   logic [6:0]   pin_count_q;
   logic [3:0]   pin_relation_q;
   logic         pin_fresh_q;
+  logic         held_good_q;      // presented beat ends a good window
+  logic         held_other_q;     // presented beat does not
 
   logic         incoming;
   logic         pin_continuing;
   logic [6:0]   pin_index;
   logic [6:0]   pin_count_next;
   logic         next_is_last;
+  logic         presented;
+  logic         presented_last;
+  logic         pin_decide;
   logic         release_last;
+  logic         pin_drop;
 
   assign incoming = ready_q & win_valid;
   assign pin_continuing = pin_window_q & (port_tag_q == pin_tag_q);
@@ -236,8 +244,16 @@ module bbe_window_loader (
   end
 
   assign next_is_last = incoming ? pin_count_next == 7'(BEATS - 2) : pin_count_next == 7'(BEATS - 1);
-  assign release_last = pin_fresh_q & head_valid & ~window_ready_q & (~pin_relation_q[EQUAL] | near_done);
-  assign hold_last = next_is_last & ~release_last;
+
+  // A held beat stays on the pins, so its win_last and tag are registered
+  // and used a cycle later, which keeps the tag compare off win_ready.
+  assign presented = ~ready_q & ~arrived_q & win_valid & next_is_last;
+  assign presented_last = win_last & (win_tag == pin_tag_q);
+
+  assign pin_decide = pin_fresh_q & head_valid & ~window_ready_q;
+  assign release_last = pin_decide & ((pin_relation_q[EQUAL] & near_done) | pin_relation_q[WINDOW_OLDER] | pin_relation_q[GAP]);
+  assign pin_drop = pin_decide & held_good_q & ~ready_q & pin_relation_q[DESC_OLDER];
+  assign hold_last = next_is_last & ~release_last & ~held_other_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,13 +261,17 @@ module bbe_window_loader (
       pin_window_q <= 1'b0;
       pin_count_q <= 7'd0;
       pin_fresh_q <= 1'b0;
+      held_good_q <= 1'b0;
+      held_other_q <= 1'b0;
     end else begin
       arrived_q <= incoming;
       if (arrived_q) begin
         pin_window_q <= ~port_last_q;
       end
       pin_count_q <= pin_count_next;
-      pin_fresh_q <= head_valid & ~drop_desc & ~desc_drop_q & ~start & ~arrived_q;
+      pin_fresh_q <= head_valid & ~drop_desc & ~pin_drop & ~desc_drop_q & ~start & ~arrived_q;
+      held_good_q <= presented & presented_last;
+      held_other_q <= presented & ~presented_last;
     end
   end
 
@@ -318,8 +338,8 @@ module bbe_window_loader (
         window_ready_q <= 1'b0;
       end
 
-      fresh_q <= head_valid & ~drop_desc & ~desc_drop_q & ~start & ~tag_load;
-      desc_drop_q <= drop_desc;
+      fresh_q <= head_valid & ~drop_desc & ~pin_drop & ~desc_drop_q & ~start & ~tag_load;
+      desc_drop_q <= drop_desc | pin_drop;
       ev_win_drop <= tag_break | drop_window | (take & beat_last & ~good_last);
     end
   end
