@@ -281,6 +281,8 @@ module bbe_tb;
   int stall_every = 0;            // and again every so many results
   int unsigned shown_edge [MAX_RESULTS];
   int unsigned taken_edge [MAX_RESULTS];
+  int unsigned window_end_edge [logic [15:0]];   // last win_last transfer of each (row, column)
+  int unsigned out_low_edge = 0;                 // last edge with out_ready low
 
   logic win_ready_seen = 1'b0;
   logic me_ready_seen = 1'b0;
@@ -295,6 +297,21 @@ module bbe_tb;
     return $sformatf("mask %016h fg %03h bg %03h row %0d col %0d passes %0d index %0d/%0d above %0d default %0d",
                      result[63:0], result[74:64], result[85:75], result[93:86], result[101:94],
                      result[103:102], result[106:104], result[109:107], result[110], result[111]);
+  endfunction
+
+  // Latency is checked only while out_ready stayed high after the last
+  // beat. Results carry no frame, so a later window of the same row and
+  // column can only shorten the count.
+  function automatic void check_latency(input logic [111:0] result);
+    logic [15:0] place;
+    int latency;
+    place = {result[93:86], result[101:94]};
+    if (!window_end_edge.exists(place) || out_low_edge >= window_end_edge[place])
+      return;
+    latency = int'(edge_count - window_end_edge[place]);
+    if (latency > 170)
+      fail($sformatf("block row %0d col %0d: result %0d cycles after its last beat with out_ready high, above 170",
+                     result[93:86], result[101:94], latency));
   endfunction
 
   // In a set with alternate results every result is wholly one or the
@@ -352,6 +369,10 @@ module bbe_tb;
       beat_next++;
       progress_edge = edge_count;
     end
+    if (win_fire && win_last)
+      window_end_edge[{win_tag[15:8], win_tag[23:16]}] = edge_count;
+    if (!out_ready)
+      out_low_edge = edge_count;
     if (me_fire && stale_offered) begin
       stale_left--;
     end else if (me_fire) begin
@@ -392,6 +413,9 @@ module bbe_tb;
                      win_ready, me_ready, out_valid));
     if (out_valid && taken < MAX_RESULTS && shown_edge[taken] == 0)
       shown_edge[taken] = edge_count;
+    // a new result on out_data
+    if (out_valid === 1'b1 && (!out_valid_seen || out_fire))
+      check_latency(out_data);
     if (work_pending && edge_count - progress_edge > 4000) begin
       fail($sformatf("no transfer for 4000 cycles: %0d of %0d beats, %0d of %0d descriptors, %0d of %0d results",
                      beat_next, beat_stop, descriptor_next, descriptor_stop, taken, result_count));
@@ -613,6 +637,7 @@ module bbe_tb;
     rst_n = 1'b0;
     clk_reset_seen = 1;
     last_taken = '0;
+    window_end_edge.delete();
   endtask
 
   task automatic clk_reset_release();
@@ -839,6 +864,88 @@ module bbe_tb;
       #1000.0;
   endtask
 
+  // DIRECTED SETS
+  // Sets built in the bench from flat windows, where every pixel has one
+  // value. Every candidate then has zero errors, so candidate 0 is both
+  // foreground and background and every pass gives the all-ones mask.
+  function automatic logic [23:0] block_tag(input int frame, input int row, input int column);
+    return {8'(column), 8'(row), 8'(frame)};
+  endfunction
+
+  function automatic void new_set();
+    beat_count = 0;
+    descriptor_count = 0;
+    result_count = 0;
+  endfunction
+
+  function automatic void add_beats(input logic [23:0] tag, input int count, input bit last, input logic [7:0] level);
+    for (int i = 0; i < count; i++)
+      beats[beat_count++] = {3'b000, last && i == count - 1, tag, {16{level}}};
+  endfunction
+
+  function automatic void add_descriptor(input logic [23:0] tag, input logic [10:0] vector);
+    logic [65:0] vectors;
+    vectors[10:0] = vector;
+    for (int n = 1; n < 6; n++)
+      vectors[11 * n +: 11] = {5'(n), 6'(-n)};
+    descriptors[descriptor_count++] = {2'b00, vectors, tag};
+  endfunction
+
+  function automatic void add_flat_result(input logic [23:0] tag, input logic [10:0] vector, input int passes,
+                                          input bit above);
+    expected[result_count++] = {4'b0000, 1'b1, above, 3'd0, 3'd0, 2'(passes), tag[23:16], tag[15:8],
+                                vector, vector, 64'hFFFF_FFFF_FFFF_FFFF};
+  endfunction
+
+  function automatic int passes_run();
+    return passes_written == 2'd0 ? 1 : int'(passes_written);
+  endfunction
+
+  // rst_n alone before each directed set. A beat that a failed set left on
+  // offer is withdrawn while rst_n is low, so that it cannot join the next set.
+  task automatic restart_clk();
+    work_pending = 0;
+    clk_reset_assert();
+    wait_clk(2);
+    beat_stop = beat_next;
+    descriptor_stop = descriptor_next;
+    win_valid = 1'b0;
+    me_valid = 1'b0;
+    wait_clk(4);
+    clk_reset_release();
+    wait_clk(4);
+  endtask
+
+  task automatic check_counts(input int blocks, input int win_drops, input int desc_drops);
+    wait_ns(1000.0);
+    apb_read_check(BLOCKS, blocks);
+    apb_read_check(WIN_DROPS, win_drops);
+    apb_read_check(DESC_DROPS, desc_drops);
+  endtask
+
+  // Each beat after the first must be taken within 12 cycles of the one before
+  task automatic expect_flow(input string label, output bit flowed);
+    int current;
+    int waited;
+    flowed = 1;
+    wait (beat_next > 0);
+    current = beat_next;
+    waited = 0;
+    while (beat_next < beat_stop) begin
+      wait_clk(1);
+      waited++;
+      if (beat_next != current) begin
+        current = beat_next;
+        waited = 0;
+      end else if (waited >= 12) begin
+        fail($sformatf("%s: beat %0d (win_last %b) not taken in %0d cycles, with the descriptor queue empty",
+                       label, beat_next, beats[beat_next][152], waited));
+        flowed = 0;
+        return;
+      end
+    end
+  endtask
+
   // TESTS
   task automatic run_set(input string name, input bit all);
     read_case(name);
@@ -920,6 +1027,106 @@ module bbe_tb;
     release_beats();
     finish_streams("edges");
     check_counters();
+    stall_every = 0;
+    older_descriptor_alone();
+    older_descriptor_behind_block();
+  endtask
+
+  // A last beat waits with the queue empty, and then a descriptor older
+  // than its window arrives alone. The descriptor is dropped, and the beat
+  // must go on waiting until its own descriptor heads the queue.
+  task automatic older_descriptor_alone();
+    logic [23:0] tag;
+    int unsigned accepted;
+    restart_clk();
+    tag = block_tag(20, 40, 12);
+    new_set();
+    add_beats(tag, 76, 1, 8'h5A);
+    add_descriptor(block_tag(20, 39, 12), 11'h0C3);
+    add_descriptor(tag, 11'h0C3);
+    add_flat_result(tag, 11'h0C3, passes_run(), 0);
+    start_streams();
+    descriptor_stop = 0;
+    wait (beat_next >= 75);
+    wait_clk(125);
+    if (last_beats != 0)
+      fail("older descriptor: the last beat was taken with the descriptor queue empty");
+
+    // the older descriptor alone
+    descriptor_stop = 1;
+    wait (descriptor_next >= 1);
+    accepted = edge_count;
+    wait_clk(40);
+    if (last_beats != 0)
+      fail($sformatf("older descriptor: the last beat was taken %0d cycles after a descriptor older than its window was accepted, with none of its own tag queued",
+                     int'(last_beat_edge[0] - accepted)));
+
+    // its own descriptor, engine idle
+    descriptor_stop = 2;
+    wait (descriptor_next >= 2);
+    wait_clk(20);
+    if (last_beats == 0)
+      fail("older descriptor: the last beat still waited 20 cycles after its own descriptor, with the engine idle");
+    finish_streams("older descriptor");
+    check_counts(1, 0, 1);
+  endtask
+
+  // Block 0 runs while an older descriptor and then block 1's own wait in
+  // the queue. When the older one reaches the head, block 1's last beat
+  // must still wait until block 0 has at most 8 cycles left.
+  task automatic older_descriptor_behind_block();
+    logic [23:0] first;
+    logic [23:0] second;
+    restart_clk();
+    first = block_tag(21, 40, 12);
+    second = block_tag(21, 40, 14);
+    new_set();
+    add_beats(first, 76, 1, 8'h33);
+    add_beats(second, 76, 1, 8'hC4);
+    add_descriptor(first, 11'h0C3);
+    add_descriptor(block_tag(21, 40, 13), 11'h7FE);
+    add_descriptor(second, 11'h145);
+    add_flat_result(first, 11'h0C3, passes_run(), 0);
+    add_flat_result(second, 11'h145, passes_run(), 0);
+    start_streams();
+    finish_streams("older descriptor behind a block");
+    if (int'(shown_edge[0] - last_beat_edge[1]) > 8)
+      fail($sformatf("older descriptor behind a block: the last beat of block 1 was taken %0d cycles before the result of block 0",
+                     int'(shown_edge[0] - last_beat_edge[1])));
+    check_counts(2, 0, 1);
+  endtask
+
+  // After the set, windows that are not good pass with the queue empty: one
+  // of 85 beats, and one of 75 beats cut by a short window of another tag.
+  task automatic test_malformed();
+    bit flowed;
+    stall_first = 1;
+    stall_every = 4;
+    run_set("malformed", 1);
+    stall_every = 0;
+
+    // 85 beats, win_last on the last
+    restart_clk();
+    new_set();
+    add_beats(block_tag(30, 10, 5), 85, 1, 8'h81);
+    start_streams();
+    expect_flow("85-beat window", flowed);
+    if (flowed) begin
+      finish_streams("85-beat window");
+      check_counts(0, 1, 0);
+    end
+
+    // 75 beats, then a new tag
+    restart_clk();
+    new_set();
+    add_beats(block_tag(30, 10, 6), 75, 0, 8'h42);
+    add_beats(block_tag(30, 10, 7), 5, 1, 8'h24);
+    start_streams();
+    expect_flow("75 beats and a new tag", flowed);
+    if (flowed) begin
+      finish_streams("75 beats and a new tag");
+      check_counts(0, 2, 0);
+    end
   endtask
 
   task automatic test_onesided();
@@ -1320,11 +1527,7 @@ module bbe_tb;
       "random": test_random();
       "apb": test_apb();
       "resets": test_resets();
-      "malformed": begin
-        stall_first = 1;
-        stall_every = 4;
-        run_set("malformed", 1);
-      end
+      "malformed": test_malformed();
       "edges": test_edges();
       "onesided": test_onesided();
       "defmask": test_defmask();
