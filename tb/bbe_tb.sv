@@ -1099,7 +1099,6 @@ module bbe_tb;
   // After the set, windows that are not good pass with the queue empty: one
   // of 85 beats, and one of 75 beats cut by a short window of another tag.
   task automatic test_malformed();
-    bit flowed;
     stall_first = 1;
     stall_every = 4;
     run_set("malformed", 1);
@@ -1109,23 +1108,23 @@ module bbe_tb;
     restart_clk();
     new_set();
     add_beats(block_tag(30, 10, 5), 85, 1, 8'h81);
-    start_streams();
-    expect_flow("85-beat window", flowed);
-    if (flowed) begin
-      finish_streams("85-beat window");
-      check_counts(0, 1, 0);
-    end
+    expect_dropped("85-beat window", 1);
 
     // 75 beats, then a new tag
     restart_clk();
     new_set();
     add_beats(block_tag(30, 10, 6), 75, 0, 8'h42);
     add_beats(block_tag(30, 10, 7), 5, 1, 8'h24);
+    expect_dropped("75 beats and a new tag", 2);
+  endtask
+
+  task automatic expect_dropped(input string label, input int win_drops);
+    bit flowed;
     start_streams();
-    expect_flow("75 beats and a new tag", flowed);
+    expect_flow(label, flowed);
     if (flowed) begin
-      finish_streams("75 beats and a new tag");
-      check_counts(0, 2, 0);
+      finish_streams(label);
+      check_counts(0, win_drops, 0);
     end
   endtask
 
