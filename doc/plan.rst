@@ -625,7 +625,10 @@ RTL freeze
 
 The RTL is frozen at commit e04ba4b, after the placed-path fixes that run 003 called for.
 From here an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
-CI runs line and branch coverage from the freeze on (99.7% of lines and 99.4% of branches at e04ba4b).
+CI runs line and branch coverage from the freeze on (99.7% of lines and 99.4% of branches at e04ba4b and at 7cf83f0).
+
+One change has been made since, at 9eef236, for three failing tests of the bench's edges and malformed runs.
+The window loader holds only the last beat of a good window, and drops a head older than the window while that beat waits (interface note, Window framing and pairing).
 
 The outline is frozen with it:
 
