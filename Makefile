@@ -101,7 +101,7 @@ postroute: extract
 
 # FINAL VIEWS
 final: postroute
-	$(STAGE) final --after postroute --inputs flow/final.tcl $(TCL) $(SDC) --settings kit parasitics views timing \
+	$(STAGE) final --after postroute --inputs flow/final.tcl $(TCL) $(SDC) --settings kit grid parasitics views timing \
 	    --outputs $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef -- $(OPENROAD) flow/final.tcl
 
 # The stream-out runs in a Python that has the klayout module.

@@ -66,7 +66,7 @@ eco-$(1)-repair: eco-$(1)-route
 	    --outputs $$(eco_$(1)_build)/13_postroute.odb -- $$(OPENROAD) flow/eco_repair.tcl,@true)
 
 eco-$(1)-final: eco-$(1)-repair
-	$$(eco_$(1)_env) $$(STAGE) final --after $(if $(filter $(1),$(ECO_REPAIR)),eco_repair,eco_route) --inputs flow/final.tcl $$(TCL) $$(SDC) --settings kit parasitics views timing \
+	$$(eco_$(1)_env) $$(STAGE) final --after $(if $(filter $(1),$(ECO_REPAIR)),eco_repair,eco_route) --inputs flow/final.tcl $$(TCL) $$(SDC) --settings kit grid parasitics views timing \
 	    --outputs $$(eco_$(1)_build)/6_final.odb $$(eco_$(1)_build)/6_final.def $$(eco_$(1)_build)/6_final.spef \
 	    -- $$(OPENROAD) flow/final.tcl
 

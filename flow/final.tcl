@@ -15,6 +15,67 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# RAIL STACKS BESIDE MACRO STRAPS
+# A rail that ends under a TopMetal1 strap next to a macro gets its via stack beside the macro's Metal5
+# strap of the same net, which pdngen does not check: the two TopVia1 arrays overlap, or the Metal5 pads
+# come closer than their spacing (sign-off's drc in run 026, M5.b and TV1.a/b at the pass bay's west
+# rail ends). A stack whose top via comes within the TopVia1 spacing of a macro strap is removed here, on
+# the routed database, where it costs no routing. Its rail keeps the stacks at its other straps.
+set dbu [$block getDbUnitsPerMicron]
+set strap_dbu [expr {round([setting grid macro_strap_width] * $dbu)}]
+set reach [expr {round(0.42 * $dbu)}]
+set removed 0
+foreach net_name {VDD VSS} {
+    set straps {}
+    set stacks [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            set center [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$box getBlockVia]
+                }
+                dict lappend stacks $center [list [$via getName] $box]
+            } elseif {[[$box getTechLayer] getName] eq "Metal5" && min([$box getDX], [$box getDY]) == $strap_dbu} {
+                lappend straps $box
+            } elseif {[$box getDX] < 3 * $dbu && [$box getDY] < 3 * $dbu} {
+                dict lappend stacks $center [list pad $box]
+            }
+        }
+    }
+    dict for {center parts} $stacks {
+        set top {}
+        set base 0
+        foreach part $parts {
+            lassign $part name box
+            if {[string match via5_6* $name]} {
+                set top $box
+            } elseif {[string match via1_2* $name]} {
+                set base 1
+            }
+        }
+        if {!$base || $top eq {}} {
+            continue
+        }
+        foreach strap $straps {
+            if {[$top xMin] - $reach < [$strap xMax] && [$strap xMin] < [$top xMax] + $reach &&
+                [$top yMin] - $reach < [$strap yMax] && [$strap yMin] < [$top yMax] + $reach} {
+                puts [format "final: rail stack of %s at (%.2f, %.2f) removed beside a macro strap" $net_name \
+                    [expr {[lindex $center 0] / double($dbu)}] [expr {[lindex $center 1] / double($dbu)}]]
+                foreach part $parts {
+                    odb::dbSBox_destroy [lindex $part 1]
+                }
+                incr removed
+                break
+            }
+        }
+    }
+}
+puts "final: $removed rail stacks removed beside macro straps"
+check_power_grid -net VDD -error_file $reports/final_grid_vdd.txt
+check_power_grid -net VSS -error_file $reports/final_grid_vss.txt
+
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build/6_final.odb
