@@ -403,19 +403,29 @@ class Design:
 
 # STIMULUS
 # Each cut point (input port, register, macro output) gets the same random words in every netlist, by
-# its name. A quarter of the words are sparse and a quarter dense, so that wide conditions are seen too.
+# its name. A quarter of the words are sparse and an eighth dense, so that wide conditions are seen too.
+# In the last eighth every bit of a bus takes the same words, drawn by the bus's name, so that a whole
+# bus is all ones or all zeros at once: a one-sided test of a 64-bit SRAM word (ECO B's first-mask load
+# in run 026) is true on no pattern with independent bits, even dense ones.
 stimuli = {}
+
+
+def random_words(name, rows):
+    seed = int.from_bytes(hashlib.sha256(name.encode()).digest()[:8], "little")
+    generator = np.random.default_rng(seed)
+    return generator.integers(0, np.iinfo(np.uint64).max, size=(rows, WORDS), dtype=np.uint64, endpoint=True)
 
 
 def stimulus(key):
     if key not in stimuli:
-        seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-        generator = np.random.default_rng(seed)
-        words = generator.integers(0, np.iinfo(np.uint64).max, size=(3, WORDS), dtype=np.uint64, endpoint=True)
+        words = random_words(key, 3)
         value = words[0].copy()
         quarter = WORDS // 4
+        eighth = WORDS // 8
         value[2 * quarter:3 * quarter] &= words[1, 2 * quarter:3 * quarter] & words[2, 2 * quarter:3 * quarter]
         value[3 * quarter:] |= words[1, 3 * quarter:] | words[2, 3 * quarter:]
+        bus = re.sub(r"\[\d+\]$", "", key)
+        value[WORDS - eighth:] = random_words(f"bus:{bus}", 1)[0, WORDS - eighth:]
         stimuli[key] = value
     return stimuli[key]
 
