@@ -319,10 +319,11 @@ A pass that leaves the mask unchanged is a fixed point, because the next pass wo
 The pass counter decides the next pass when the last sums reach the selector, two cycles before the mask loads, and the sequencer issues the next pass's first read a cycle later.
 The flag is known only in the cycle after the load, when that read is already on its way, so with the bit set the pass counter holds the decision instead.
 
-The mask register loads the block's first mask at setup, in the preamble, as held: the line mask as read when the entry above is valid, one-sided or not, and the effective default mask otherwise.
-The accumulator replaces a one-sided mask at every pass, pass 1 included, so the sums and the result are those of the base, and the revision's model takes the first mask the same way.
-When pass 1's new mask loads, the register therefore holds the block's own first mask as held, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
-Eight flag flops compare the mask that a pass loads (the smoothed votes ORed with ``same_candidate``, ``pass_mask``) with ``mask_q`` in every cycle, one pixel column each, and their AND is the mask-unchanged flag (``mask_unchanged``).
+As in the base, the mask register loads the block's first mask at setup, in the preamble, after the one-sided check of the line mask, and the accumulator reads the mask of every pass from it.
+When pass 1's new mask loads, the register therefore holds the block's own first mask, never the previous block's final mask, and the first block after rst_n does not depend on the register's contents (it has no reset).
+Eight flag flops compare the mask that a pass loads (the smoothed votes ORed with ``same_candidate``, ``pass_mask``) with the mask as held in every cycle, one pixel column each, and their AND is the mask-unchanged flag (``mask_unchanged``).
+The mask as held is ``mask_q``, except from setup until pass 1 loads when the first mask came from a one-sided line entry: the result unit registers that case and the entry's value at setup (``line_one_sided_q``, ``line_ones_q``), and ``first_held_q`` then puts all ones or all zeros in place of ``mask_q``.
+The stand-in is taken on ``mask_q``'s side of the compare, which is early, so the late ``pass_mask`` side keeps its depth. It costs 64 gates and three registers, where loading the line mask as read into the register would rebuild the 64 load cones of the routed base (387 cells added by the patch stage, against the ECO's 400).
 Only the load at the end of a pass (``assign_enable``) sets ``exit_check``, and only when that pass is not the last by the base's own term (``final_pass``, with PASSES 0 counted as 1).
 In the cycle of such a load ``setup_valid`` is low, so ``pass_mask`` is what the register loads: a setup in that cycle would replace the pass's new mask in the base too. An assertion bound into the revision's bench checks it.
 The load at setup never sets it, so nothing is decided before matching.
@@ -354,22 +355,26 @@ Ending a pass already issued instead would mean flushing the sequencer's read to
      - clk, a spare's leaf on the pass bay tap
      - rst_n, to 0
      - at a block's start, with the rest of the block's configuration
-   * - u_engine.u_assign.quarter_unchanged[3:0]
-     - clk, the leaves of the four spares beside the mask register, on the pass bay tap
+   * - u_result.line_one_sided_q, u_result.line_ones_q
+     - clk, spares of the result bay
+     - none, like the block's other setup registers
+     - at setup: the line entry above is valid and one-sided, and its bit 0
+   * - u_engine.u_assign.first_held_q
+     - clk, a spare flop
      - rst_n, to 0
-     - every cycle: ``pass_mask == mask_q``, a quarter of the bits each
+     - set at setup when ``line_one_sided_q`` is set, cleared when a pass loads the mask
+   * - u_engine.u_assign.column_unchanged[7:0]
+     - clk, the spares of the compare groups beside the mask register
+     - rst_n, to 0
+     - every cycle: ``pass_mask`` equals the mask as held, one pixel column each
    * - u_engine.u_pass.exit_check
      - clk, the leaf of a spare beside the pass counter, on the pass bay tap
      - rst_n, to 0
      - every cycle: a load at the end of a pass that was not the last, with the bit set
 
-All nine are plain flops with a load enable where they need one, so each takes a spare scan flop already in a chain: two of the four pclk spares by the register file and seven of the eight clk spares in the pass bay.
-The clk copy and the block's flop belong to u_config and u_result, in the control and result bays, but take pass bay spares, since there are no others.
-Their inputs then cross the strip: the copy's enable and the holding flop's output from the control bay, and start_q and the copy from the result bay.
-Each of these paths has a whole clk cycle (the crossing from the holding flop is held to 7.407 ns like cfg_hold's, and the revision's sign-off configuration must list it as a qualified crossing), so the distance costs only buffers.
-
-The spares were placed before clock tree synthesis on the clock root, so the tree builder hung the clk spares on the pass bay's tap with the bay's other free registers, and the clock tree is now frozen.
-None of them sits under the mask register's gated branch, which is built 0.3 ns late as useful skew (Clock trees).
+All sixteen are plain flops with a load enable where they need one, so each takes a spare scan flop of its clock, already on a clock leaf and in a chain (Spares), the one nearest to its inputs.
+Each path into them has a whole clk cycle (the crossing from the holding flop is held to 7.407 ns like cfg_hold's, and the revision's sign-off configuration lists it as a qualified crossing), so distance costs only buffers.
+None of the spares sits under the mask register's gated branch, which is built 0.3 ns late as useful skew (Clock trees).
 At slow in run 012 the spares beside the mask register are clocked at 3.085 ns and the mask register at 3.390 ns, so the flag flops capture about 0.3 ns before the mask register.
 
 Besides the new ports, the nets that change are ``next_pass`` and ``finish`` of u_engine.u_pass, bit 2 of the CTRL read data, and the CTRL write, which now also loads bit 2.
@@ -388,7 +393,8 @@ The revision's testbench adds ``test=exit`` and ``test=exitcross``, and ``test=a
 - the workload, then blocks that stop after one, two or all passes with PASSES 3 and 2, and the same kinds with the bit cleared again;
 - PASSES 0 and 1, where every block runs one pass;
 - blocks in an order that puts the mask left by one block in front of the next one's pass 1 compare, with the default mask 0x0707070707070707 (D): a block that starts from D after a block that ended on D, and a copy of a two-pass block right after it, whose pass 1 gives the final mask of the block before;
-- rst_n alone in the cycle after a pass 1 load, while ``exit_check`` is high, and then a block offered from the first cycle after rst_n ends, whose pass 1 gives 0x0F0F0F0F0F0F0F0F (the final mask before the reset and the reset value of the default mask) and which must still run two passes.
+- rst_n alone in the cycle after a pass 1 load, while ``exit_check`` is high, and then a block offered from the first cycle after rst_n ends, whose pass 1 gives 0x0F0F0F0F0F0F0F0F (the final mask before the reset and the reset value of the default mask) and which must still run two passes;
+- a flat block below a flat block with PASSES 3, where the block above ends on all ones and the block's pass 1 gives all ones again: it must run one pass, a figure that the bench gives itself rather than the model.
 
 ``test=exitcross`` sets the bit 16 cycles after a block starts, so that the next block must be the first with it, and then runs 40 blocks each while presetn is held, asserted at a random point of the handshake, which must all keep the bit.
 It then clears and sets the bit again with the engine idle, releasing a block's last beat inside the copy's window (that block or the next may be the first changed) and 30 cycles after the write (that block must be the first), as the revision's interface note states (Configuration and counters across clocks).
@@ -397,6 +403,7 @@ Each part was seen to fail on a wrong RTL:
 
 - the holding flop reset by presetn, or the clk copy read from CTRL directly (5 of the 40 presetn blocks lose the bit);
 - pass 1's new mask compared with the previous block's final mask, through a register that only the end-of-pass loads write, reset to 0x0F0F0F0F0F0F0F0F (ordered blocks and the first block after rst_n run a pass too few or too many);
+- pass 1's new mask compared with the first mask after the one-sided replacement (the flat block below an all-ones mask runs two passes);
 - ``exit_check`` also set by the load at setup (the block after one that ended on D ends in its preamble, and the engine stalls);
 - ``exit_check`` gated by PASSES instead of ``final_pass`` (with PASSES 0 a block gives a second, spurious result);
 - the engine reading the bit from the copy instead of the block's own flop (the block in progress changes), and the copy lagging one round (the block released 30 cycles after the write keeps the old value).
@@ -433,7 +440,7 @@ Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``.
-The figures are release 2.0's, from run 025, a clean clone of e73caf0 with an empty build folder, in which one ``make signoff`` built the base with its spare groups and both revisions (runs/025-release.rst).
+The figures are release 2.1's, from run 026, a clean clone of 9eef236 brought to ce267eb, in which ``make signoff`` built the base with its spare groups and then laid out and signed off both revisions (runs/026-release.rst).
 ECO A is a metal-only change on the spares; ECO B is an all-layer change with the column-split compare, since its metal-only form missed (Metal-only form of ECO B).
 
 .. list-table::
@@ -444,35 +451,36 @@ ECO A is a metal-only change on the spares; ECO B is an all-layer change with th
      - ECO B
    * - form
      - metal-only: the configuration keeps ``base_layers``
-     - all-layer, with the repair stage available (not needed in run 025)
+     - all-layer, with the repair stage available (not needed in run 026)
    * - changed points
      - 64 (the data of the mask register)
-     - 42: clock, data and reset pin of the 13 new registers, and the points of the next-pass, finish and APB read logic that they feed
+     - 51: clock, data and reset pin of the 16 new registers, and the points of the next-pass, finish and APB read logic that they feed
    * - ECO stages: cells added / resized / moved / removed
-     - 0 / 0 / 0 / 0; 64 pins tied to 25 spare tie outputs (16 tielo, 9 tiehi), 138 cells rewired
-     - 202 / 2 / 0 / 18 (177 gates of the patch, 6 antenna diodes of the routing stage and buffers of its repair of the new nets; resized: u_engine.u_assign.g_361 and the spare flop of ``early_exit_copy``; removed: 10 spare tie cells whose flops' resets now come from the design, and 8 base cells)
+     - 0 / 0 / 0 / 0; 64 pins tied to 24 spare tie outputs (14 tielo, 10 tiehi), 137 cells rewired
+     - 366 / 2 / 0 / 18 (287 gates of the patch, the rest antenna diodes and buffers of the routing stage; resized: the spare flops of ``early_exit_copy`` and ``early_exit_q``; removed: 11 spare tie cells whose flops' resets now come from the design, and 7 base cells)
    * - spare cells used
-     - 25 tie outputs
-     - 13 spare flops: ``column_unchanged[0..7]`` on compare groups 1, 4, 0, 6, 13, 2, 15 and 14, ``exit_check`` on pass_10, ``early_exit_copy`` on control_5, ``early_exit_q`` on result_2 (clk), ``early_exit`` and ``early_exit_hold`` on control_1 and control_5 (pclk); no spare gate
+     - 24 tie outputs
+     - 16 spare flops: ``column_unchanged[0..7]`` on compare groups 1, 4, 0, 2, 7, 3, 11 and 14, ``exit_check`` on pass_10, ``first_held_q`` on odd_1, ``early_exit_copy`` on control_5, ``early_exit_q``, ``line_one_sided_q`` and ``line_ones_q`` on result_0, 5 and 4 (clk), ``early_exit`` and ``early_exit_hold`` on control_1 and control_5 (pclk); no spare gate
    * - nets routed again (ECO stage)
-     - 40, 19 minutes
-     - 401 (191 on the base's guides with branches), 51 minutes
+     - 39, 9 minutes
+     - 603, 27 minutes
    * - mask update path at slow (final stage, corner-scaled extraction)
-     - +2.373 ns (the base: +2.368 ns)
-     - +2.031 ns
+     - +2.500 ns (the base: +2.501 ns)
+     - +2.024 ns
    * - flag path at slow (new registers, routing stage)
      -
-     - +0.265 ns
+     - +0.239 ns
    * - worst setup at slow / hold at fast (sign-off)
-     - +0.141 / +0.080 ns
-     - +0.131 / +0.080 ns; the worst setup path is the base's (accumulator)
+     - +0.112 / +0.039 ns
+     - +0.109 / +0.039 ns
    * - sign-off's eco_cells (at most 400)
-     - 25 (the spare tie cells that it connects)
-     - 196 (196 added, 0 moved)
+     - 24 (the spare tie cells that it connects)
+     - 335
    * - sign-off
      - SIGNOFF PASS bbe_eco_a: 30 passed
      - SIGNOFF PASS bbe_eco_b: 31 passed
 
+Release 2.0 (run 025, runs/025-release.rst) laid out the same forms on the base before the loader's mend, with ECO B's first-mask compare as it then was: ECO A tied 64 pins to 25 spare tie outputs, and ECO B put 13 registers on spare flops, added 202 cells (eco_cells 196) and kept the flag path at +0.265 ns.
 Release 1.2 (run 021, runs/021-release.rst) laid both out as all-layer changes on the base without spare groups: ECO A added 64 buffers and removed 257 cells (eco_cells 64), and ECO B with quarter flags counted 239 eco_cells, kept setup +0.225 ns and the mask update path +1.946 ns.
 The paragraphs below give how those layouts came about.
 
