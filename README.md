@@ -41,7 +41,7 @@ Open in release 2.1:
 - The base's final-stage electrical report, on the flow's own extraction, lists four capacitance overshoots of 0.01 pF or less (two SRAM data outputs, a fanout buffer and a flop output) and one fanout of 13 that counts antenna diodes (wire6435/X); sign-off's electrical check finds none, its worst capacitance being 60.8 fF against 64 fF (u_bank_w1 A_DOUT[33] at slow). Why the two extractions differ there was not examined.
 - One hold buffer of the repair on the routes stands against a spare tie cell (spare_result_5_constant_hi_0), which the padding rule notes but does not judge after the clock tree.
 - The bench's check that a last beat waits until at most 8 cycles of the running block remain caught the earlier loader by one cycle (9 against 8), since the next window's beats can only be written after the running block's matching phase.
-- Items of v1.2 that still hold are listed under Open items below.
+- Items of earlier releases that still hold are listed under Open items below.
 
 | target | specification | base | ECO A | ECO B | commit, run |
 |---|---|---|---|---|---|
@@ -70,7 +70,7 @@ Open in release 2.1:
 The size check passes: the specification's 31,000 cells was a first estimate, which the plan corrects to about 23,000 (plan, Size and outline).
 
 The worst setup path of the base at slow runs from win_tag[21] into the loader's look at a held beat (held_other_q, +0.112 ns in sign-off), behind 3.7 ns of input delay, and the worst hold endpoint is an SRAM data input (u_bank_w2 A_DIN[53], +0.039 ns at fast).
-The mask update path runs from background_error_q[511] to mask_q[54].
+The mask update path runs from foreground_error_q[119] to mask_q[13].
 
 ### Release 2.0 (run 025)
 
