@@ -81,7 +81,7 @@ grepair: cts
 	    --settings kit placement routing clock timing parasitics --outputs $(BUILD)/11_repaired.odb -- $(OPENROAD) flow/grepair.tcl
 
 groute: grepair
-	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after grepair --inputs flow/groute.tcl flow/routing.tcl $(TCL) $(SDC) --settings kit placement routing parasitics \
+	THREADS=$(ROUTE_THREADS) $(STAGE) groute --after grepair --inputs flow/groute.tcl flow/routing.tcl flow/diodes.tcl $(TCL) $(SDC) --settings kit placement routing parasitics \
 	    --outputs $(BUILD)/11_groute.odb -- $(OPENROAD) flow/groute.tcl
 
 route: groute
@@ -188,7 +188,7 @@ $(addprefix signoff-,$(SIGNOFF_REVISIONS)): signoff-%:
 	name=$*; folder=$(revision_folder_$*); out=build/signoff/$$name; work=build/scripts/$$name; \
 	echo "== $$name"; \
 	signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(ODB) scripts/check_floorplan.py $$folder/6_final.odb || status=1; \
+	$(ODB) scripts/check_floorplan.py $$folder/6_final.odb $(if $(revision_layout_$*),--base $(ECO_BASE)/6_final.odb) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $$folder/6_final.odb --chains $(BUILD)/scan_chains.json \
 	    --work $$work/scan_shift || status=1; \
 	$(PYTHON) scripts/four_state.py $$folder/6_final.v --work $$work/four_state || status=1; \

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/routing.tcl
+source flow/diodes.tcl
 
 read_libraries {slow fast}
 read_db $build/11_repaired.odb
@@ -11,6 +12,13 @@ set_wire_layers
 set reports $build/reports
 
 set_global_routing_layers
+
+# DIODES AT THE MACROS
+place_macro_diodes
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
 
 # GLOBAL ROUTE
 route_globally final

@@ -39,8 +39,19 @@ FREE_CELLS = ("sg13g2_fill_*", "sg13g2_decap_*")
 # 99th percentile (0.62 to 0.64), so that a group on an ordinary busy tile passes.
 CONGESTION_LIMIT = 0.75
 
-database = sys.argv[1] if len(sys.argv) > 1 else "build/bbe/9_placed.odb"
-settings_file = Path(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.toml")
+# check_floorplan.py [DATABASE [SETTINGS]] [--base BASE_DATABASE]
+# An ECO revision names the base's final database with --base, so that the spare counts accept the spares
+# that the revision took (SPARE COUNTS).
+arguments = sys.argv[1:]
+base_database = None
+if "--base" in arguments:
+    at = arguments.index("--base")
+    if at + 1 >= len(arguments):
+        sys.exit("FAIL arguments: --base needs a database")
+    base_database = arguments[at + 1]
+    del arguments[at:at + 2]
+database = arguments[0] if arguments else "build/bbe/9_placed.odb"
+settings_file = Path(arguments[1] if len(arguments) > 1 else "flow/settings.toml")
 results = []
 notes = []
 
@@ -56,8 +67,9 @@ def note(name, detail):
     print(f"NOTE {name}: {detail}")
 
 
-if not Path(database).is_file():
-    sys.exit(f"FAIL database: {database} is missing")
+for path in (database, base_database):
+    if path is not None and not Path(path).is_file():
+        sys.exit(f"FAIL database: {path} is missing")
 with open(settings_file, "rb") as file:
     settings = tomllib.load(file)
 db = odb.dbDatabase.create()
@@ -361,6 +373,41 @@ for inst in insts:
 spares = [inst for members in groups.values() for inst in members]
 check("spare names", not stray, f"{len(spares) + len(stray)} cells named spare_*, {len(stray)} of no set in [spares]", stray)
 
+# In an ECO revision (--base), a spare that took a function has a signal pin on another net than in the
+# base (scan and clock pins keep theirs). It may have another drive strength of its planned master, as the
+# revision's repair may resize it. A tie cell of the base that the revision removed is accounted for when
+# every input that it held in the base belongs to a spare that the revision took. Any other departure from
+# the plan fails, as in the base.
+def drive_family(master_name):
+    return re.sub(r"_\d+$", "", master_name)
+
+
+def pin_nets(inst):
+    return {iterm.getMTerm().getName(): (iterm.getNet().getName() if iterm.getNet() else None)
+            for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")}
+
+
+def taken(inst):
+    before = base_block.findInst(inst.getName())
+    return before is not None and pin_nets(before) != pin_nets(inst)
+
+
+removed_ties = {}
+if base_database is not None:
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, base_database)
+    base_block = base_db.getChip().getBlock()
+    for base_inst in base_block.getInsts():
+        name = base_inst.getName()
+        match = pattern.fullmatch(name)
+        if match is None or block.findInst(name) is not None or not kind_of(match.group(3)).startswith("tie "):
+            continue
+        held = []
+        for output in base_inst.getITerms():
+            if output.isOutputSignal() and output.getNet() is not None:
+                held += [load.getInst().getName() for load in output.getNet().getITerms() if load.isInputSignal()]
+        removed_ties[name] = [load for load in held if block.findInst(load) is None or not taken(block.findInst(load))]
+taken_count = 0
 bays = list(dict.fromkeys(entry["bay"] for entry in sets.values()))
 for bay in bays:
     wanted, found, problems = {}, {}, []
@@ -377,17 +424,31 @@ for bay in bays:
             for inst in groups.get((set_name, number), []):
                 kind = kinds_found[inst.getName()]
                 present[kind] = present.get(kind, 0) + 1
+                used = base_database is not None and taken(inst)
+                taken_count += used
                 if kind not in kinds:
                     problems.append(f"{inst.getName()} of no kind in the set")
-                elif inst.getMaster().getName() != kinds[kind][1]:
+                elif inst.getMaster().getName() != kinds[kind][1] and not (
+                        used and drive_family(inst.getMaster().getName()) == drive_family(kinds[kind][1])):
                     problems.append(f"{inst.getName()} is a {inst.getMaster().getName()}, not a {kinds[kind][1]}")
+            for name, left in removed_ties.items():
+                match = pattern.fullmatch(name)
+                if (match.group(1), int(match.group(2))) == (set_name, number):
+                    kind = kind_of(match.group(3))
+                    if left:
+                        problems.append(f"{name} removed while it held {', '.join(left[:3])}, which the revision did not take")
+                    else:
+                        present[kind] = present.get(kind, 0) + 1
             for kind in sorted(set(expected) | set(present)):
                 wanted[kind] = wanted.get(kind, 0) + expected.get(kind, 0)
                 found[kind] = found.get(kind, 0) + present.get(kind, 0)
                 if present.get(kind, 0) != expected.get(kind, 0):
                     problems.append(f"spare_{set_name}_{number} {kind} {present.get(kind, 0)} of {expected.get(kind, 0)}")
     print(f"INFO spares in {bay}: " + ", ".join(f"{kind.removeprefix('sg13g2_')} {found[kind]}" for kind in sorted(found)))
-    check(f"spare count {bay}", not problems, f"{sum(found.values())} cells of {sum(wanted.values())} in {group_count} groups", problems)
+    check(f"spare count {bay}", not problems, f"{sum(found.values())} cells of {sum(wanted.values())} in {group_count} groups"
+          + (" (with the tie cells that the revision removed)" if base_database is not None else ""), problems)
+if base_database is not None:
+    print(f"INFO spares that the revision took: {taken_count}; tie cells it removed: {len(removed_ties)}")
 
 # SPARE GROUPS
 # A group's cells fill rows of at most group_width with padding sites between them, so a group is at most
