@@ -170,6 +170,10 @@ include $(wildcard eco/*.mk)
 # laid out, each ECO's sign-off once its layout is done.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CORES ?= 8
+# The antenna rules on the GDS with macros, a driver or diode counted from the metal that joins it
+# (scripts/antenna_strict.py), run beside the sign-off command; they take about half an hour a revision.
+ANTENNA_THREADS ?= 4
+TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 SIGNOFF_REVISIONS = bbe bbe_eco_a bbe_eco_b
 revision_folder_bbe = $(BUILD)
 revision_folder_bbe_eco_a = $(eco_a_build)
@@ -187,6 +191,9 @@ $(addprefix signoff-,$(SIGNOFF_REVISIONS)): signoff-%:
 	$(if $(revision_layout_$*),$(MAKE) $(revision_layout_$*) || status=1;) \
 	name=$*; folder=$(revision_folder_$*); out=build/signoff/$$name; work=build/scripts/$$name; \
 	echo "== $$name"; \
+	mkdir -p $$work; \
+	$(PYTHON) scripts/antenna_strict.py $$folder/6_final.gds --top $(TOP) --work $$work/antenna_strict \
+	    --threads $(ANTENNA_THREADS) > $$work/antenna_strict.txt 2>&1 & antenna=$$!; \
 	signoff run signoff/$$name.toml --out $$out -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(ODB) scripts/check_floorplan.py $$folder/6_final.odb $(if $(revision_layout_$*),--base $(ECO_BASE)/6_final.odb) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $$folder/6_final.odb --chains $(BUILD)/scan_chains.json \
@@ -199,6 +206,8 @@ $(addprefix signoff-,$(SIGNOFF_REVISIONS)): signoff-%:
 	$(PYTHON) scripts/correlation.py $$folder/reports/final_endpoints.tsv $$out/timing/func \
 	    --out $$folder/reports/correlation.txt || status=1; \
 	$(PYTHON) scripts/sram_pins.py $$out/timing --out $$folder/reports/sram_pins.txt || status=1; \
+	wait $$antenna || status=1; \
+	cat $$work/antenna_strict.txt; \
 	echo "== $$name: project checks and sign-off exit $$status"; \
 	exit $$status
 
@@ -219,6 +228,10 @@ ci-function:
 	$(PYTHON) -m unittest discover -s model
 	signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: ci-function ci-flow
+# The strict antenna check, seen to fail on a drawn bad input and to pass on two good ones.
+ci-antenna:
+	$(KLAYOUT_PYTHON) scripts/antenna_strict_faults.py --work build/antenna_faults
 
-.PHONY: ci ci-function
+ci: ci-function ci-flow ci-antenna
+
+.PHONY: ci ci-function ci-antenna
