@@ -44,7 +44,8 @@ parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--timeout", type=int, default=7200)
 args = parser.parse_args()
 
-gds = Path(args.gds)
+# klayout takes a relative report path from the input's folder, so every path is made absolute.
+gds = Path(args.gds).resolve()
 if not gds.is_file():
     fail(f"{gds} is missing")
 decks = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
@@ -61,7 +62,7 @@ text, count = re.subn(r"(?m)^ *script_dir = .*$", f"  script_dir = '{decks}'", t
 if count != 1:
     fail("the kit's deck has no single script_dir line")
 
-work = Path(args.work)
+work = Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
 deck = work / "antenna_strict.drc"
 deck.write_text(text)

@@ -45,15 +45,20 @@ args = parser.parse_args()
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
 failures = []
-for name, diode, plate_top, expected in (("bad", False, 12.2, 1), ("good", True, 12.2, 0), ("standing", False, 4.906, 0)):
+# Each input, with the exit status and a line that the check must print, so that a run that fails for
+# another reason (no report, say) does not count as the bad input caught.
+CASES = (("bad", False, 12.2, 1, "results over the allowance"), ("good", True, 12.2, 0, "PASS antenna strict"),
+         ("standing", False, 4.906, 0, "NOTE stands"))
+for name, diode, plate_top, expected, line in CASES:
     gds = work / f"{name}.gds"
     draw(gds, diode, plate_top)
     result = subprocess.run(["python3", str(CHECK), str(gds), "--top", "TOP",
                              "--work", str(work / name), "--threads", "1"], capture_output=True, text=True)
     print(result.stdout.strip())
-    verdict = "fails" if result.returncode else "passes"
-    if result.returncode != expected:
+    verdict = ("fails" if result.returncode else "passes") + ("" if line in result.stdout else f", without '{line}'")
+    good = result.returncode == expected and line in result.stdout
+    if not good:
         failures.append(f"the check {verdict} on the {name} input")
-    print(f"{'PASS' if result.returncode == expected else 'FAIL'} antenna strict on the {name} input: the check {verdict}")
+    print(f"{'PASS' if good else 'FAIL'} antenna strict on the {name} input: the check {verdict}")
 if failures:
     sys.exit("FAIL antenna strict faults: " + "; ".join(failures))
