@@ -608,6 +608,14 @@ The SRAMs take their supplies on Metal4 bars across their width, and 1 um Metal5
 The core has no Metal5 straps, which leaves Metal5 to the crossings.
 Only filler cells are placed, since the kit's decap cells break rule M1.b.
 
+Diodes at the SRAMs
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' abstracts carry no antenna data for the wires and gates inside the macro, so OpenROAD's check_antennas and sign-off's antenna check can pass a net whose metal, summed with the macro's own wire on the same input, breaks the kit's rule in the GDS. Release 2.1's GDS had three such address nets (u_bank_w3 A_ADDR[5], u_bank_w0 A_ADDR[4] and A_ADDR[0]), on Metal3.
+Before global routing, the global-route stage places an sg13g2_antennanp in front of every SRAM input that a cell drives and beside every cell input that an SRAM output drives, and legalizes them (flow/diodes.tcl).
+An input driven by a tie cell gets none: its tie cell stands in front of the pins it feeds, and its output diffusion protects the net as a diode does.
+scripts/antenna_strict.py runs the kit's antenna deck on each revision's GDS, macros included, changed so that a driver or diode protects a gate only through the metal that joins it; a cumulative metal ratio of at most 220, against the limit of 200, may stand and is listed.
+
 Clock trees
 -----------
 

@@ -54,8 +54,9 @@ def rule_of(name):
     return None
 
 
-def run_check(database):
-    result = subprocess.run(["openroad", "-python", "-exit", str(CHECK), str(database), args.settings],
+def run_check(database, base=None):
+    result = subprocess.run(["openroad", "-python", "-exit", str(CHECK), str(database), args.settings]
+                            + (["--base", str(base)] if base else []),
                             capture_output=True, text=True, timeout=1200)
     verdicts = {}
     for line in result.stdout.splitlines():
@@ -285,6 +286,72 @@ for name, rule, mutate, legalize, kind, mark in FAULTS:
         print(f"    other rule changed: {baseline.get(check, ('missing',))[0]} -> {verdicts.get(check, ('missing',))[0]} {check}")
     passed += bool(good)
     failed += not good
+
+# AN ECO REVISION'S SPARE COUNTS
+# Each case edits a copy of the placed database as an ECO would and runs the check with --base on the
+# placed database itself. A spare that took a function may be resized and its tie cell removed; an
+# untouched spare may not be resized, nor its tie cell removed.
+def reset_tie(flop):
+    """The tie cell that holds a spare flop's RESET_B."""
+    for iterm in flop.findITerm("RESET_B").getNet().getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    raise FaultError(f"{flop.getName()}/RESET_B has no driver")
+
+
+def take_flop(block):
+    flop = find(block, "spare_pass_4_flop_clk_0")
+    tie = reset_tie(flop)
+    release(flop)
+    for pin in ("D", "RESET_B"):
+        iterm = flop.findITerm(pin)
+        iterm.disconnect()
+        iterm.connect(odb.dbNet_create(block, f"eco_fault_{pin.lower()}"))
+    flop.swapMaster(block.getDataBase().findMaster("sg13g2_sdfrbpq_2"))
+    name = tie.getName()
+    release(tie)
+    odb.dbInst_destroy(tie)
+    return f"spare_pass_4_flop_clk_0 took new D and RESET_B nets and became a sdfrbpq_2; {name} removed"
+
+
+def resize_free(block):
+    gate = find(block, "spare_pass_4_nand2_1_0")
+    release(gate)
+    gate.swapMaster(block.getDataBase().findMaster("sg13g2_nand2_2"))
+    return "spare_pass_4_nand2_1_0, untouched, became a nand2_2"
+
+
+def remove_held_tie(block):
+    tie = reset_tie(find(block, "spare_pass_5_flop_clk_0"))
+    name = tie.getName()
+    release(tie)
+    odb.dbInst_destroy(tie)
+    return f"{name} removed while spare_pass_5_flop_clk_0, which it holds, is untouched"
+
+
+ECO_CASES = [("eco-taken", take_flop, "PASS"), ("eco-resize", resize_free, "FAIL"), ("eco-tie", remove_held_tie, "FAIL")]
+if "placed" in baselines:
+    for name, mutate, expected in ECO_CASES:
+        if args.only and name not in args.only:
+            continue
+        copy = work / f"{name}.odb"
+        try:
+            db = odb.dbDatabase.create()
+            odb.read_db(db, sources["placed"])
+            description = mutate(db.getChip().getBlock())
+            odb.write_db(db, str(copy))
+            odb.dbDatabase.destroy(db)
+            verdicts, _ = run_check(copy, base=sources["placed"])
+        except (FaultError, subprocess.TimeoutExpired) as error:
+            print(f"FAIL case {name}: {error}")
+            failed += 1
+            continue
+        verdict, line = verdicts.get("spare count pass", ("missing", "no verdict"))
+        good = verdict == expected
+        print(f"{'PASS' if good else 'FAIL'} case {name} ({description}): spare count pass {verdict}, expected {expected}")
+        print(f"    {line}")
+        passed += good
+        failed += not good
 
 print(f"{passed} passed, {failed} failed")
 sys.exit(0 if failed == 0 and passed else 1)
