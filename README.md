@@ -11,6 +11,14 @@ Signal wires and the supply grid are left out; the global-route congestion map w
 
 ## Status
 
+Since release 2.1 the flow places a diode in front of every SRAM input that a cell drives and beside every cell input that an SRAM output drives, before global routing (flow/diodes.tcl; plan, Floorplan, Diodes at the SRAMs), since release 2.1's GDS breaks the kit's antenna rule on three SRAM address nets (u_bank_w3 A_ADDR[5], u_bank_w0 A_ADDR[4] and A_ADDR[0], ratios 229 to 268 against 200 on Metal3, as a run of the strict deck below on a clean-checkout build of 25c8235 reported; not rerun here, since no release 2.1 build is left) that neither OpenROAD's check nor sign-off's sees: both read no wire or gate inside a macro.
+`make signoff` now also runs scripts/antenna_strict.py on each revision's GDS, the kit's antenna deck changed so that a driver or diode protects a gate only through the metal that joins it (a cumulative metal ratio of at most 220 may stand and is listed); `make ci-antenna`, part of `make ci`, shows it failing on a drawn bad input and passing on two good ones.
+scripts/check_floorplan.py takes the base's final database with `--base` for an ECO revision, as `make signoff-bbe_eco_a` and `signoff-bbe_eco_b` now pass it, so that spares that the revision took may be resized and their tie cells removed; scripts/check_floorplan_faults.py shows the rule passing such a revision and failing an untouched spare resized or a tie cell removed under an untouched flop.
+
+None of this is signed off yet. Run 027 (runs/027-diodes.rst), a clean clone of 25c8235 brought to 1c3acaf, rebuilt the base with 1,042 macro diodes up to the repair on the routed database and did not get further in its session: detailed routing took 9,968 s against 2,834 in run 026, two guides-tiles iterations of the router taking about 40 minutes each on one thread.
+On a GDS streamed by hand from its routing stage's database (not a hand-off view), the strict antenna check lists no gate inside an SRAM and none of the three address nets; it fails on one net, u_regs.desc_drops[1] at a spare flop's scan input (ratio 339), the net that OpenROAD's own check also lists after the routing stage, and 40 results of four cells' gates at ratios 200 to 202 may stand.
+The figures below are still release 2.1's.
+
 Release 2.1 comes from run 026, a clean clone of 9eef236 with an empty build folder, brought to ce267eb by the commits that it names (runs/026-release.rst). `make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=8` built and signed off the base, and after the two mends that the record gives, `make signoff-bbe_eco_a` and `make signoff-bbe_eco_b` with the same flags laid out and signed off each ECO revision on that base.
 Sign-off verdicts of run 026:
 
@@ -34,8 +42,11 @@ All three revisions of release 2.1 are signed off and released, and signoff/pend
 - Flag path (ECO B's worst setup into its new registers) +0.239 ns at slow; mask update path +2.501 ns (base), +2.500 ns (ECO A), +2.024 ns (ECO B), each at slow in its final stage.
 - Run 026 took 227 minutes of wall time from the empty folder to the end of ECO B's sign-off and project checks, with the stops and restarts that runs/026-release.rst lists; the base reached its views in 81 minutes, 47 of them in detailed routing on eight threads, and each sign-off took 30 to 50 minutes.
 
-Open in release 2.1:
-- The project's floorplan check (scripts/check_floorplan.py) fails its spare count rules on ECO B's final database, so `make signoff-bbe_eco_b` exits with an error although sign-off passes: the revision removed the tie cell that held each used spare flop's reset (tie hi in 11 groups) and upsized two spare flops to sdfrbpq_2. The rule compares every revision with the base's spare plan and does not know which spares a revision has used. Its congestion rule passes on all three (worst tile under a group 0.72, 0.74 and 0.70).
+Open:
+- Release 2.1's GDS of every revision breaks the kit's antenna rule on three SRAM address nets (above), which sign-off does not see; the diodes that mend them are in the flow, but no revision with them has reached a final GDS, the strict antenna check or sign-off (run 027 stopped in the repair on the routes).
+- In release 2.1 the project's floorplan check failed its spare count rules on ECO B's final database, so `make signoff` exited with an error although sign-off passed: the revision removed the tie cell that held each used spare flop's reset (tie hi in 11 groups) and upsized two spare flops to sdfrbpq_2. The rule now takes the base with `--base` (above); it has not yet run on an ECO B final database. Its congestion rule passed on all three (worst tile under a group 0.72, 0.74 and 0.70).
+- Detailed routing of the base took 9,968 s in run 027, against 2,834 in run 026: the router's guides-tiles iterations on shorts between long macro-crossing nets on Metal5 and on spacing faults at SRAM pin edges each ran about 40 minutes on one worker (runs/027-diodes.rst). No remedy was tried.
+- A trial of the diode placement on run 027's clock-tree database left 82 of the 1,042 diodes 20 to 45 um from the nearest pin of their net, most at u_line_v, where the rows in front of the pin edge are full; the stage itself moved diodes by up to 44.7 um. The strict check has judged their nets only on the routing stage's GDS (above).
 - ECO B's metal-only form: two of the three planned attempts made, both missing (above).
 - ECO B's routing stage upsized the spare flops of early_exit_copy and early_exit_q (sdfrbpq_1 to sdfrbpq_2), which a metal-only form could not.
 - The base's final-stage electrical report, on the flow's own extraction, lists four capacitance overshoots of 0.01 pF or less (two SRAM data outputs, a fanout buffer and a flop output) and one fanout of 13 that counts antenna diodes (wire6435/X); sign-off's electrical check finds none, its worst capacitance being 60.8 fF against 64 fF (u_bank_w1 A_DOUT[33] at slow). Why the two extractions differ there was not examined.
@@ -105,14 +116,14 @@ Open items (from earlier releases, still holding):
 | tests/cases/ | stimulus and expected results written by the model |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | the OpenROAD and Yosys stages and their settings |
-| scripts/ | the project's own checks and reports (floorplan, scan shift, four-state reset, clock skew, congestion) |
+| scripts/ | the project's own checks and reports (floorplan, strict antenna rules, scan shift, four-state reset, clock skew, congestion) and their fault tests |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan (specification), interface, design review |
 | runs/ | records of the runs that decided something |
 
 ## Tools
 
-The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout (its Python module), Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's sign-off.
+The project needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout (its Python module, and the klayout command for the strict antenna check), Python 3 with numpy, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, and the `signoff` command, which is the project's sign-off.
 Only SIGNOFF PASS from `signoff run signoff/NAME.toml` (bbe, bbe_eco_a, bbe_eco_b) counts as signed off.
 
 ## Commands
@@ -121,11 +132,11 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's self-test, `signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement and repair (`make report image`), sign-off's early checks on the placed database and `scripts/check_floorplan.py`.
+It runs the model's self-test, `signoff run signoff/bbe.toml --only lock,design,bench,coverage,mutants`, then the flow through global placement and repair (`make report image`), sign-off's early checks on the placed database and `scripts/check_floorplan.py`, and last `make ci-antenna`, the strict antenna check on three drawn inputs.
 
 `make gds` builds the routed database and GDS in `build/bbe` (81 minutes to the views with THREADS=4 and ROUTE_THREADS=8 in run 026, 47 of them in detailed routing and 22 in the repair on the routed database).
 `make eco-a-layout` and `make eco-b-layout` lay out each ECO revision on the base's final database, in `build/eco_a` and `build/eco_b`, up to its GDS and views (`make eco-a-bench`, `eco-a-function` and the ECO B targets run the patched bench and function checks).
-`make signoff` builds the base, then signs it off while both ECOs are laid out side by side, and signs off each ECO when its layout is done; each sign-off is followed by the project's checks on that revision (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off, SRAM pins). `make signoff-bbe_eco_b` (and so on) does one revision.
+`make signoff` builds the base, then signs it off while both ECOs are laid out side by side, and signs off each ECO when its layout is done; each sign-off runs beside the strict antenna check on that revision's GDS (`ANTENNA_THREADS`, 4) and is followed by the project's checks on that revision (scan shift, four-state reset simulation, floorplan, port-register clock skew, correlation with sign-off, SRAM pins). `make signoff-bbe_eco_b` (and so on) does one revision.
 `make views` writes the hand-off views into `build/bbe/views` (a Liberty timing model and SPEF for each corner, the LEF abstract, netlist, GDS and an SDC for each mode), `make image-routed` the routed picture and `make congestion` the global-route congestion map with the spare groups outlined.
 `scripts/sram_pins.py` lists sign-off's worst setup and hold at the SRAM input pins by mode and corner, and `scripts/views_check.tcl` times the views alone.
 Other targets: `make synth`, `make place`, `make report` (placed timing in `build/bbe/reports/`), `make image`.
