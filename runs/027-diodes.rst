@@ -1,9 +1,9 @@
-Run 027: diodes at the SRAMs, a base rebuilt up to the repair on the routes
-==========================================================================
+Run 027: diodes at the SRAMs, the base rebuilt to its final GDS
+===============================================================
 
 Run 027 is a clean clone of 25c8235 (release 2.1) with an empty build folder (a link to a fresh folder under /var/cache), on a machine with no earlier build.
 It was to rebuild the base with the diodes at the SRAMs (plan, Floorplan, Diodes at the SRAMs) and then sign off all three revisions.
-It did not reach the final database within the session, and no revision was signed off: release 2.1 (run 026) stays the last signed-off release.
+It reached the base's final database, GDS and views, and the strict antenna check passed on that GDS; the base's sign-off did not reach its verdict within the session, and neither ECO was laid out, so no revision was signed off: release 2.1 (run 026) stays the last signed-off release.
 
 How it ran
 ----------
@@ -13,9 +13,9 @@ How it ran
    The stages up to the repair at global route hash the routing settings (the repair does), so they ran with the new setting; stage.py judges by content, and pulling 1c3acaf made no stage run again.
 2. ``make flow ROUTE_THREADS=8`` at 1c3acaf ran the reports, the global-route stage (with the diodes), detailed routing and the repair on the routes.
    8fda6d4, 85686e7 and e223a2c (scripts/, doc/ and Makefile targets outside the flow) were pulled in during detailed routing; no flow stage's inputs changed.
-3. The session ended its work in the repair on the routed database, whose router was in a guides-tiles iteration with 17 violations; the final stage, the GDS, the views and sign-off did not run.
+3. The repair on the routes, the final stage, the GDS and the views ended at 18:06 UTC. scripts/antenna_strict.py then ran on build/bbe/6_final.gds (6 threads), and ``signoff run signoff/bbe.toml --out build/signoff/bbe -j 8`` was started by hand beside it; the session stopped with the sign-off's drc still running.
 
-Stage times (stage log, seconds): placement 27, spares 3, resize 458, clock tree 162, repair at global route 137, global route 65, detailed routing 9,968 (eight threads, three antenna rounds) against 2,834 in run 026, extraction 19.
+Stage times (stage log, seconds): placement 27, spares 3, resize 458, clock tree 162, repair at global route 137, global route 65, detailed routing 9,968 (eight threads, three antenna rounds) against 2,834 in run 026, extraction 19, repair on the routes 3,211 (against 1,304), then the final stage, GDS and views in about four minutes.
 
 The global-route stage
 ----------------------
@@ -53,11 +53,29 @@ This GDS is not a hand-off view: the repair on the routes, the final stage's gri
     FAIL antenna strict: 12 results over the allowance
 
 No gate inside an SRAM is among the results, and the three address nets that release 2.1's GDS broke (u_bank_w3 A_ADDR[5], u_bank_w0 A_ADDR[4] and A_ADDR[0]) are not listed.
-The one net over the limit is the net that OpenROAD's own check still lists after the routing stage; whether the repair on the routes mends it was not seen, since that stage did not end.
+The one net over the limit is the net that OpenROAD's own check still lists after the routing stage; the repair on the routes mended it (below).
+
+The final database
+------------------
+
+The repair on the routed database (reports/postroute_summary.txt): setup at slow +0.063 to +0.061 ns, hold at fast +0.016 to +0.012 ns, mask update path +2.507 ns, 11 electrical misses to 0; 163 cells added, 1 resized, 320 nets rerouted, and its own antenna rounds ended with no net over the rule in check_antennas.
+The final stage (reports/final_summary.txt): 35,502 cells, 881,889 um2, setup +0.062 ns at slow, hold +0.012 / +0.030 / +0.068 ns at fast / typical / slow (the worst hold endpoint at each corner an SRAM input), mask update path +2.507 ns.
+These are the flow's figures, not sign-off's; against run 026 hold at fast is 27 ps thinner.
+
+The strict antenna check on build/bbe/6_final.gds (24 minutes beside the sign-off)::
+
+    INFO antenna strict: 27 rules read from .../antenna_strict.lyrdb, 40 results
+    PASS antenna strict: no result of Ant.b to Ant.f over the allowance on .../bbe/6_final.gds
+
+runs/027-routed.png is the routed base with its clock wiring.
+
+The 40 results that stand are cumulative metal ratios of 200 to 202 on the same four cells' gates as on the routing stage's GDS, none inside a macro; u_regs.desc_drops[1] is no longer listed.
+
+The base's sign-off, started by hand without the project's checks, had passed 27 checks when the session stopped (lock, design, size, structure, placement, antenna, bench, crossings, grid, equiv, parasitics, electrical, slack, corners, coverage, exceptions, clocks, constrained, sdc, macros, gatesim, power, routing, mutants, rtl, ir, lvs), with drc and the checks after it not ended. It gave no verdict, and its figures are not recorded.
 
 What is left
 ------------
 
-- The repair on the routes, the final stage, the GDS, the views, both ECO layouts and the three sign-offs, with the strict antenna check on each final GDS (make signoff runs it beside the sign-off command).
+- The base's sign-off verdict (drc not ended), both ECO layouts on this base and their sign-offs, each with the strict antenna check on its final GDS (make signoff runs it beside the sign-off command).
 - scripts/check_floorplan.py with --base was run only on the fault cases of scripts/check_floorplan_faults.py (on this run's clock-tree database), not on an ECO B final database.
 - Detailed routing took three and a half times as long as in run 026; the guides-tiles iterations on long macro-crossing nets are the cause found, not a remedy.

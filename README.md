@@ -15,8 +15,10 @@ Since release 2.1 the flow places a diode in front of every SRAM input that a ce
 `make signoff` now also runs scripts/antenna_strict.py on each revision's GDS, the kit's antenna deck changed so that a driver or diode protects a gate only through the metal that joins it (a cumulative metal ratio of at most 220 may stand and is listed); `make ci-antenna`, part of `make ci`, shows it failing on a drawn bad input and passing on two good ones.
 scripts/check_floorplan.py takes the base's final database with `--base` for an ECO revision, as `make signoff-bbe_eco_a` and `signoff-bbe_eco_b` now pass it, so that spares that the revision took may be resized and their tie cells removed; scripts/check_floorplan_faults.py shows the rule passing such a revision and failing an untouched spare resized or a tie cell removed under an untouched flop.
 
-None of this is signed off yet. Run 027 (runs/027-diodes.rst), a clean clone of 25c8235 brought to 1c3acaf, rebuilt the base with 1,042 macro diodes up to the repair on the routed database and did not get further in its session: detailed routing took 9,968 s against 2,834 in run 026, two guides-tiles iterations of the router taking about 40 minutes each on one thread.
-On a GDS streamed by hand from its routing stage's database (not a hand-off view), the strict antenna check lists no gate inside an SRAM and none of the three address nets; it fails on one net, u_regs.desc_drops[1] at a spare flop's scan input (ratio 339), the net that OpenROAD's own check also lists after the routing stage, and 40 results of four cells' gates at ratios 200 to 202 may stand.
+None of this is signed off yet. Run 027 (runs/027-diodes.rst), a clean clone of 25c8235 brought to 1c3acaf, rebuilt the base with 1,042 macro diodes to its final database, GDS and views: detailed routing took 9,968 s against 2,834 in run 026, two guides-tiles iterations of the router taking about 40 minutes each on one thread.
+The strict antenna check passes on that GDS (`PASS antenna strict: no result of Ant.b to Ant.f over the allowance`; 40 results of four cells' gates at ratios 200 to 202 stand, none inside a macro).
+The flow's final figures: setup +0.062 ns at slow, hold +0.012 ns at fast, mask update path +2.507 ns, 35,502 cells.
+The base's sign-off was started by hand and had passed 27 checks, with drc still running, when the session stopped: it gave no verdict. Neither ECO was laid out on this base.
 The figures below are still release 2.1's.
 
 Release 2.1 comes from run 026, a clean clone of 9eef236 with an empty build folder, brought to ce267eb by the commits that it names (runs/026-release.rst). `make signoff SIGNOFF_FLAGS=--record ROUTE_THREADS=8` built and signed off the base, and after the two mends that the record gives, `make signoff-bbe_eco_a` and `make signoff-bbe_eco_b` with the same flags laid out and signed off each ECO revision on that base.
@@ -43,10 +45,10 @@ All three revisions of release 2.1 are signed off and released, and signoff/pend
 - Run 026 took 227 minutes of wall time from the empty folder to the end of ECO B's sign-off and project checks, with the stops and restarts that runs/026-release.rst lists; the base reached its views in 81 minutes, 47 of them in detailed routing on eight threads, and each sign-off took 30 to 50 minutes.
 
 Open:
-- Release 2.1's GDS of every revision breaks the kit's antenna rule on three SRAM address nets (above), which sign-off does not see; the diodes that mend them are in the flow, but no revision with them has reached a final GDS, the strict antenna check or sign-off (run 027 stopped in the repair on the routes).
+- Release 2.1's GDS of every revision breaks the kit's antenna rule on three SRAM address nets (above), which sign-off does not see. With the diodes, run 027's base GDS passes the strict check, but no revision with them is signed off, and the ECO revisions were not laid out on it.
 - In release 2.1 the project's floorplan check failed its spare count rules on ECO B's final database, so `make signoff` exited with an error although sign-off passed: the revision removed the tie cell that held each used spare flop's reset (tie hi in 11 groups) and upsized two spare flops to sdfrbpq_2. The rule now takes the base with `--base` (above); it has not yet run on an ECO B final database. Its congestion rule passed on all three (worst tile under a group 0.72, 0.74 and 0.70).
 - Detailed routing of the base took 9,968 s in run 027, against 2,834 in run 026: the router's guides-tiles iterations on shorts between long macro-crossing nets on Metal5 and on spacing faults at SRAM pin edges each ran about 40 minutes on one worker (runs/027-diodes.rst). No remedy was tried.
-- A trial of the diode placement on run 027's clock-tree database left 82 of the 1,042 diodes 20 to 45 um from the nearest pin of their net, most at u_line_v, where the rows in front of the pin edge are full; the stage itself moved diodes by up to 44.7 um. The strict check has judged their nets only on the routing stage's GDS (above).
+- A trial of the diode placement on run 027's clock-tree database left 82 of the 1,042 diodes 20 to 45 um from the nearest pin of their net, most at u_line_v, where the rows in front of the pin edge are full; the stage itself moved diodes by up to 44.7 um. The strict check passes their nets on run 027's base GDS.
 - ECO B's metal-only form: two of the three planned attempts made, both missing (above).
 - ECO B's routing stage upsized the spare flops of early_exit_copy and early_exit_q (sdfrbpq_1 to sdfrbpq_2), which a metal-only form could not.
 - The base's final-stage electrical report, on the flow's own extraction, lists four capacitance overshoots of 0.01 pF or less (two SRAM data outputs, a fanout buffer and a flop output) and one fanout of 13 that counts antenna diodes (wire6435/X); sign-off's electrical check finds none, its worst capacitance being 60.8 fF against 64 fF (u_bank_w1 A_DOUT[33] at slow). Why the two extractions differ there was not examined.
