@@ -7,7 +7,7 @@ The chip carries one instance in the strip between the motion estimator and the 
 Ports, fields and registers are specified in the interface note, and the floorplan and clocking inside the block in the plan.
 
 Figures below name their source.
-Most come from run 019, the base of release 1.2 built from a clean clone, and its sign-off run; runs 020 and 021 rebuilt that base from clean clones with the same databases, bit for bit. Releases 2.0 and 2.1 (runs 025 and 026, README) rebuilt the base with spare groups, and 2.1 with the mended loader, so their placement, clock arrivals and views differ from run 019's; the Revisions section and its spares come from run 026, and the other figures were not measured again on it.
+Most come from run 019, the base of release 1.2 built from a clean clone, and its sign-off run; runs 020 and 021 rebuilt that base from clean clones with the same databases, bit for bit. Releases 2.0, 2.1 and 2.2 (runs 025, 026 and 027 with 028, README) rebuilt the base with spare groups, 2.1 and 2.2 with the mended loader, and 2.2 with diodes at the SRAMs' pins, so their placement, clock arrivals and views differ from run 019's; the Revisions section comes from run 028, its spares from run 026 (run 027's spares stage wrote the same placement report), and the other figures were not measured again on them.
 
 Outline, layers and keep-outs
 -----------------------------
@@ -360,10 +360,10 @@ Three revisions are built from the same routed base, and each has its own set of
      - Passes stop when a pass leaves the mask unchanged, while CTRL bit 2 is set.
      - CTRL bit 2, reserved in the base, enables the early exit. With it set, a block can run fewer passes (out_data[103:102]) and leave sooner. With it clear, passes run as in the base.
 
-Both ECOs are scripts on the routed base that leave the outline, pins and clock tree untouched (plan, Designed in for the ECOs, and Layout of the revisions). In release 2.1 (run 026):
+Both ECOs are scripts on the routed base that leave the outline, pins and clock tree untouched (plan, Designed in for the ECOs, and Layout of the revisions). In release 2.2 (run 028):
 
 - ECO A changes metal and via layers only: it ties one input pin in each pixel's vote to a constant from 24 spare tie cells, rewires 137 cells and reroutes 39 nets; no cell is added, moved, resized or removed, and sign-off's frozen check finds the base layers unchanged.
-- ECO B is an all-layer change: it adds 366 cells (287 gates, the rest antenna diodes and buffers), upsizes 2 of the spare flops that it uses and removes 18 cells, and puts its 16 registers on spare scan flops, already on clock leaves and in the chains (sign-off's eco_cells: 335).
+- ECO B is an all-layer change: it adds 344 cells (287 gates, the rest antenna diodes and buffers), upsizes 2 of the spare flops that it uses and removes 18 cells, and puts its 16 registers on spare scan flops, already on clock leaves and in the chains (sign-off's eco_cells: 335).
 
 Spares for later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +378,7 @@ Each group stands FIRM in the bay it serves, at least 60 um from any macro's pin
      - groups
      - gates
      - flops
-     - after both ECOs of release 2.1
+     - after both ECOs of release 2.2
    * - control
      - 8
      - 152
@@ -406,7 +406,7 @@ Each group stands FIRM in the bay it serves, at least 60 um from any macro's pin
      - ECO B took 3 clk flops
 
 A reserve group holds inv 2, nand2 2, nor2 2, nand3 2, buf_2 2, and one each of and2, or2, xor2, xnor2, a21oi, o21ai, nor3, a22oi and mux2; a compare group nor2 6, xor2 3, xnor2 3, nand4 2, and one each of nor4, nor3, a21oi, a22oi, nand2, inv and buf_2.
-Neither ECO of release 2.1 uses a spare gate, so all 982 stand free; runs/026-spares.txt gives each group's place, and the spare cells are named ``spare_<set>_<number>_<kind>_<index>``.
+Neither ECO of release 2.2 uses a spare gate, so all 982 stand free; runs/026-spares.txt gives each group's place, and the spare cells are named ``spare_<set>_<number>_<kind>_<index>``.
 A change that needs a constant takes a free tie output; one that needs a diode takes a group's diode off its tie net.
 
 The outline, pins and supply straps stay as in the base, so the abstract of each revision should equal the base's.

@@ -440,7 +440,7 @@ Layout of the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Both revisions are laid out on the base's final database by ``make eco-a-layout`` and ``make eco-b-layout``.
-The figures are release 2.1's, from run 026, a clean clone of 9eef236 brought to ce267eb, in which ``make signoff`` built the base with its spare groups and then laid out and signed off both revisions (runs/026-release.rst).
+The figures are release 2.2's, from run 028, a clean clone of 9c13391 on run 027's build folder (the base with its spare groups and the diodes at the SRAMs, built from a clean clone), in which ``make signoff`` signed off the base and then laid out and signed off both revisions (runs/028-release.rst).
 ECO A is a metal-only change on the spares; ECO B is an all-layer change with the column-split compare, since its metal-only form missed (Metal-only form of ECO B).
 
 .. list-table::
@@ -451,28 +451,28 @@ ECO A is a metal-only change on the spares; ECO B is an all-layer change with th
      - ECO B
    * - form
      - metal-only: the configuration keeps ``base_layers``
-     - all-layer, with the repair stage available (not needed in run 026)
+     - all-layer, with the repair stage available (not needed in run 028)
    * - changed points
      - 64 (the data of the mask register)
      - 51: clock, data and reset pin of the 16 new registers, and the points of the next-pass, finish and APB read logic that they feed
    * - ECO stages: cells added / resized / moved / removed
      - 0 / 0 / 0 / 0; 64 pins tied to 24 spare tie outputs (14 tielo, 10 tiehi), 137 cells rewired
-     - 366 / 2 / 0 / 18 (287 gates of the patch, the rest antenna diodes and buffers of the routing stage; resized: the spare flops of ``early_exit_copy`` and ``early_exit_q``; removed: 11 spare tie cells whose flops' resets now come from the design, and 7 base cells)
+     - 344 / 2 / 0 / 18 (287 gates of the patch, the rest antenna diodes and buffers of the routing stage; resized: the spare flops of ``early_exit_copy`` and ``early_exit_q``; removed: 11 spare tie cells whose flops' resets now come from the design, and 7 base cells)
    * - spare cells used
      - 24 tie outputs
      - 16 spare flops: ``column_unchanged[0..7]`` on compare groups 1, 4, 0, 2, 7, 3, 11 and 14, ``exit_check`` on pass_10, ``first_held_q`` on odd_1, ``early_exit_copy`` on control_5, ``early_exit_q``, ``line_one_sided_q`` and ``line_ones_q`` on result_0, 5 and 4 (clk), ``early_exit`` and ``early_exit_hold`` on control_1 and control_5 (pclk); no spare gate
    * - nets routed again (ECO stage)
-     - 39, 9 minutes
-     - 603, 27 minutes
+     - 39, 24 minutes
+     - 603, 66 minutes
    * - mask update path at slow (final stage, corner-scaled extraction)
-     - +2.500 ns (the base: +2.501 ns)
-     - +2.024 ns
+     - +2.506 ns (the base: +2.507 ns)
+     - +1.991 ns
    * - flag path at slow (new registers, routing stage)
      -
-     - +0.239 ns
+     - +0.097 ns
    * - worst setup at slow / hold at fast (sign-off)
-     - +0.112 / +0.039 ns
-     - +0.109 / +0.039 ns
+     - +0.059 / +0.012 ns
+     - +0.060 / +0.012 ns
    * - sign-off's eco_cells (at most 400)
      - 24 (the spare tie cells that it connects)
      - 335
@@ -615,6 +615,7 @@ The SRAMs' abstracts carry no antenna data for the wires and gates inside the ma
 Before global routing, the global-route stage places an sg13g2_antennanp in front of every SRAM input that a cell drives and beside every cell input that an SRAM output drives, and legalizes them (flow/diodes.tcl).
 An input driven by a tie cell gets none: its tie cell stands in front of the pins it feeds, and its output diffusion protects the net as a diode does.
 scripts/antenna_strict.py runs the kit's antenna deck on each revision's GDS, macros included, changed so that a driver or diode protects a gate only through the metal that joins it; a cumulative metal ratio of at most 220, against the limit of 200, may stand and is listed.
+In release 2.2 (run 028, 1,042 diodes) the check passes on the GDS of all three revisions, with 40 results at ratios of 200 to 202 on four cells' gates standing, none inside an SRAM.
 
 Clock trees
 -----------

@@ -27,3 +27,4 @@ run,RTL commit,stage reached,WNS slow (ns),TNS slow (ns),hold WNS fast (ns),over
 025,e04ba4b,"base with spare groups rebuilt, ECO A metal-only, ECO B all-layer, from a clean clone of e73caf0 by one make signoff (291 min); SIGNOFF PASS bbe, bbe_eco_a and bbe_eco_b and their release runs, tagged v2.0; project floorplan check fails spare congestion on the final databases (0.79) and spare counts on ECO B",+0.141 (sign-off; ECO A +0.141; ECO B +0.131),0,+0.080 (sign-off),0,0,893550,025-release.rst
 026,9eef236,"mended loader; base with spare groups rebuilt, ECO A metal-only, ECO B all-layer with the first-mask stand-in, from a clean clone of 9eef236 brought to ce267eb (227 min with two mends); SIGNOFF PASS bbe, bbe_eco_a and bbe_eco_b and their release runs, tagged v2.1; project floorplan check fails spare counts on ECO B",+0.112 (sign-off; ECO A +0.112; ECO B +0.109),0,+0.039 (sign-off),0,0,876567,026-release.rst
 027,9eef236,"base rebuilt with 1,042 diodes at the SRAMs from a clean clone of 25c8235 brought to 1c3acaf, to its final GDS and views (detailed routing 9,968 s); strict antenna check passes on the GDS; base sign-off started, no verdict in the session; ECOs not laid out; not signed off",+0.062 (flow),0,+0.012 (flow),0,,881889,027-diodes.rst
+028,9eef236,"clean clone of 9c13391 on run 027's build folder (base with diodes at the SRAMs, every base stage up to date), make signoff laid out ECO A metal-only and ECO B all-layer and exited 0 in 160 min; SIGNOFF PASS bbe, bbe_eco_a and bbe_eco_b and their release runs, tagged v2.2; strict antenna check and project floorplan check pass on all three",+0.059 (sign-off; ECO A +0.059; ECO B +0.060),0,+0.012 (sign-off),0,0,881889,028-release.rst
